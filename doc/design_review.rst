@@ -1,0 +1,223 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and read only the requirements and the plan. Each looked for one kind of
+failure across the whole design: ordinary operation, limits with errors and
+mode changes, and the budgets, with one further reading without a focus.
+Every finding came with a failing case. The plan was then fixed, and a
+second review of the fixed plan found six more cases (S1 to S6). Every fix
+below is now part of the specification.
+
+Severity is high where data is lost or wrong, medium where the block hangs
+or a limit fails, and low where only a check is weakened.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - FLIP or a descriptor write for a table while one of its ways migrates
+       (pointer at 100). Lookups miss the rows not yet copied, double writes
+       stop, a later copy overwrites a new update, and src can be handed to
+       another table while it is still read.
+     - high
+     - FLIP and descriptor writes for the migrating table are rejected
+       (table busy). src and dst stay named by the table until the flip, so
+       every ownership check covers them.
+     - ``migrate_cmds`` (FLIP and descriptor write at pointer 100, result
+       code, no lost update)
+   * - R2
+     - Ring reset released between the two flits of a frame: the data flit
+       is taken as a header, and a data word can become a false write, even
+       a MIGRATE. Reset asserted after a header has left: the next node
+       pairs it with the next header.
+     - high
+     - A start bit marks headers, a data flit without its header is
+       dropped, a header without its data flit starts nothing, and nodes
+       never create frames.
+     - ``reset_ring`` (reset at every flit position, registers unchanged)
+   * - R3
+     - Two banks swapped between two ways of one table in the inactive
+       version: the next double write puts one way's entry over the other's
+       in the active bank. A bank number from BANKS to 14, or a MIGRATE to
+       dst 15, passed the check and lost a way.
+     - medium
+     - A bank is named once per version and only in the same slot in both
+       versions. Bank numbers and dst 15 are checked, each with its own
+       result code.
+     - ``migrate_cmds`` at BANKS 8, and a short simulation at BANKS 7 and 9
+       outside sign-off
+   * - R4
+     - Two requests back to back to one node: the second arrives while the
+       crossing is busy, and a reply inserted into the next free slot
+       collides with a header that arrives a cycle later.
+     - medium
+     - Frames are answered in place and return to the master. A busy node
+       answers busy. A read is a read request followed by a fetch.
+     - ``ring`` (back-to-back frames, busy and not-ready retries)
+   * - R5
+     - ``rst_n`` falls in a cycle with ``update_valid`` and ``update_ready``
+       high. The registered ready stays high to the next edge, the sender
+       counts the update as taken, and the skid buffer is cleared at that
+       edge. The result and header valids behave the same way.
+     - medium
+     - Every output valid and ready is ANDed with its domain's synchronized
+       reset. The transfers of the two cycles before it takes effect are
+       stated as lost with the block's state (see S3).
+     - ``reset_core``, and the four-state simulation after reset
+   * - R6
+     - Table 1 gives up bank 3 and table 4 takes it. A lookup of table 4
+       with an old key of table 1 hits and returns table 1's action. A core
+       reset clears the map but not the macros.
+     - high
+     - The clear engine writes the all-zero codeword into every released
+       bank and into every bank after a core reset. Only clean banks that
+       no table owns can be named.
+     - ``handover`` (old keys miss), ``reset_core`` (lookups right after
+       the clear)
+   * - R7
+     - The kit's macro model ORs a write into the old row and starts
+       unknown. The first rewrite of a row stores the OR of two codewords,
+       which is not a codeword.
+     - high
+     - The project's own macro model with overwrite writes, the kit's read
+       behaviour and an error-injection hook, used in every simulation and
+       in sign-off.
+     - every run, and ``ecc`` (single and double errors)
+   * - R8
+     - One write bus for updates and copy writes. A migration from an idle
+       source, while another table takes one update per cycle, copies no
+       row, and the 256-cycle figure fails by an unbounded amount.
+     - high
+     - A copy bus of its own from the source bank's read register to a copy
+       buffer and the destination's slot mux. The copy buffer never fills
+       during the copy.
+     - ``workload`` (migration under a full update stream,
+       ``migration_idle_cycles``)
+   * - R9
+     - An update to a table that is looked up in every cycle waits at the
+       head of the update path forever. Updates to idle tables queue behind
+       it and ``update_ready`` stays low.
+     - high
+     - A four-entry issue window, in order per bank and in free order
+       across banks, and a stated obligation of the key generator.
+     - ``update_load``
+   * - R10
+     - Double writes to the migrating way take source cycles, and a steady
+       stream of them keeps a double write pending, so the table never
+       flips. The drain also pushed the figure past 256.
+     - medium
+     - An idle cycle has no lookup and no update write. After the copy has
+       landed, new updates of the table are held for the bounded drain. The
+       figure counts from the first copy read to the pointer passing row
+       255, and the drain is stated separately.
+     - ``workload`` and ``handover`` (updates to the migrating way, flip
+       within the drain bound)
+   * - R11
+     - A 12 um bank channel with 2 um row halos leaves 8 um rows. They get
+       no taps (rows under 14 um beside a macro get none) and the bank
+       logic is at about 90% density.
+     - high
+     - 17 um channels, a row halo of at most 1 um, taps placed by our own
+       script, and the key register and slot mux moved to the channel mouth
+       in the spine.
+     - early sign-off on the placed layout (taps), floorplan check script
+   * - R12
+     - Registered ``update_ready`` with the pins straight into flops: with
+       U1 stalled, a third transfer is accepted into a full buffer and
+       overwrites an entry.
+     - high
+     - A standard two-entry skid buffer with a registered ready, with one
+       2:1 mux between pin and flop inside the 550 ps budget.
+     - ``update_load`` (U1 stalled, every accepted update written)
+   * - R13
+     - The latency goal had only a maximum of 10 cycles, so a design giving
+       7 cycles, and 9 under an update, would pass.
+     - low
+     - A goal on ``bench_lookup_latency_spread_cycles`` of at most 0, and a
+       latency of exactly 7 cycles for every request.
+     - ``workload``
+   * - R14
+     - With ``scan_en`` set to 1 in the flow's constraints, the clock gates
+       pass no edge in the timer, so shift paths get no hold repair and fail
+       at the fast corner.
+     - medium
+     - The flow leaves ``scan_en`` free. The sign-off modes fix it by case
+       analysis.
+     - sign-off run in shift mode, hold at the fast corner
+   * - R15
+     - The locked cell ceiling of 96,000 is twice the estimate of 48,000, so
+       the size check alone accepts up to twice the planned block.
+     - low
+     - Kept as a ceiling, since synthesis settings alone move the count by
+       about half. The estimate is held by the bank count chosen after the
+       first synthesis, by the outline locked at RTL freeze, and by the
+       placed-cell figure in the README.
+     - first synthesis cell count in the runs record
+   * - S1
+     - An update accepted just before MIGRATE resolves to the source bank
+       only. If it is written after the copy of its row, the new bank lacks
+       it after the flip.
+     - high
+     - After the inactive slot is set, the first copy read waits until every
+       update of the table resolved before the change has been written (the
+       wait state).
+     - ``handover`` (update accepted right before MIGRATE, with the table
+       looked up so that it is written late)
+   * - S2
+     - The drain before a flip has no bound when the table is looked up in
+       every cycle, since pending double writes cannot reach the looked-up
+       bank.
+     - medium
+     - Once the copy has landed, or a FLIP is accepted, pending double
+       writes of the table are written to the inactive bank only, which has
+       no lookups. The flip follows within six cycles and makes them
+       visible.
+     - ``handover`` (drain under lookups in every cycle, flip seen within
+       the bound)
+   * - S3
+     - The output AND gates took the reset synchronizer's asynchronously
+       falling output, so a reset assertion reached neighbours' synchronous
+       inputs without a clock edge.
+     - medium
+     - Each reset pin is synchronized in its own domain on assertion and on
+       release, and the AND gates see the registered output.
+     - ``reset_core``, ``reset_ring``, sign-off clock-domain crossing check
+   * - S4
+     - A write still pending for a released bank lands after the row was
+       cleared, and the next owner of the bank finds an old entry.
+     - high
+     - A clear starts only once no lookup that could read the bank is left
+       before L5, and no update in the update path or on the write bus
+       still targets it.
+     - ``handover`` (pending write against the clear of a released bank)
+   * - S5
+     - A bank removed from an inactive descriptor before any flip is never
+       cleared, so it can never be named again.
+     - medium
+     - A descriptor write that leaves a bank named by no table releases and
+       clears it.
+     - ``migrate_cmds`` (bank removed from an inactive descriptor, clean
+       again after 256 cycles)
+   * - S6
+     - After a ring reset, a fetch whose read request was lost answers "not
+       ready" forever.
+     - medium
+     - A fetch with an empty read buffer and no read outstanding answers
+       error, and the master repeats the read request.
+     - ``reset_ring``, ``ring``
+
+The budget reading of the plan's review also recomputed and found sound: the
+stage timing at SS (worst about 670 ps, the result merge), the outline (about
+214 by 153 um at 52%), the pin counts per edge against the M4 to M7 pitches,
+the spine and channel-mouth routing (under 35% of their tracks), and an IR
+drop of about 5 to 9 mV against the 2% limit with the grid fed over the M9
+pins. The strap widths and pitches were not in the plan, so the IR drop and
+the via-stack blockage are measured on the layout.

@@ -1,0 +1,1204 @@
+========
+tre plan
+========
+
+The design
+==========
+
+``tre`` is one slice of the exact-match memory of a match-action stage. It
+serves two table lookups per cycle from eight banks of SRAM, takes entry
+writes from the control plane, and moves a way of a table from one bank to
+another while lookups go on. The switch holds 256 copies of the block (four
+pipes of 16 stages, four slices each), so every cell and every margin we
+spend here is spent 256 times.
+
+The block is closed flat, as one level, on ASAP7 at 1.0 GHz. It holds about
+48,000 placed cells and sixteen ``fakeram_256x64`` macros, two for each
+bank. The memory release withdraws the 256x128 macro that the earlier
+architecture used. No file of the project instantiates it, and the flow
+removes it from a run-time copy of the platform before synthesis.
+
+In normal operation the key generator presents up to two lookups per cycle,
+each with a logical table (0 to 7), a row index and a 96-bit key. A
+logical-to-physical map in flops gives, for each table, up to eight ways,
+each held in one bank. The key is sent to every bank of its table, each bank
+reads the row, corrects it and compares the key, and the hit of the lowest
+way returns on the result port after a fixed seven cycles. The control plane
+writes entries through a valid/ready update port, and programs the map and
+starts migrations through a 16-bit register ring on its own clock. A
+512-bit header-vector bus crosses the block from south to north through two
+flop stages.
+
+What is seen at the pins and registers is given in the interface note
+(``tre interface``). This plan gives the structure behind it, the numbers
+that depend on that structure, and the units the RTL is written in.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.0 ns (func), 5.0 ns (shift)
+     - lookup, update, migration, map, clear, header bus, core register
+       block, core side of the crossing
+   * - ``ring_clk``
+     - 10.0 ns (func), 5.0 ns (shift)
+     - ring node and ring side of the crossing
+
+The two clocks are asynchronous. The only crossings are the four-phase
+request and acknowledge of the register crossing, each through a two-flop
+synchronizer, and the data that the handshake holds steady. The crossing
+paths carry a ``set_max_delay`` of 1.0 ns.
+
+Each reset pin is synchronized in its own domain by ``tre_reset_sync``, two
+flops without reset whose output is registered, so assertion and release
+both take two edges (the cycle counts are in the interface note, section
+Resets). Every other register resets synchronously from that output, or not
+at all, because no ASAP7 scan flop has an asynchronous reset. The output
+valid and ready pins (``result0_valid``, ``result1_valid``, ``update_ready``,
+``header_out_valid``, ``ring_out_valid``) are each ANDed with the
+synchronized reset of their domain, and so are the result hit and action
+pins and the ring start and data pins. The AND gate sees a registered
+signal, so no path runs from a reset pin to a neighbour's synchronous input.
+A transfer accepted between the fall of a reset pin and the synchronized
+reset is lost with the rest of the block's state.
+
+What a reset of one domain alone does is listed in the interface note. In
+short, a core reset empties the lookup and update pipelines, clears the map
+to empty descriptors, resets the engine and counters, and clears every bank
+afterwards, while the ring node goes on. A ring reset breaks the ring at
+this node and empties the read buffer, while the core goes on.
+
+Two modes are signed off. In ``func`` the clocks run at their periods and
+``scan_en`` is 0. In ``shift`` both clock pins run at 200 MHz and ``scan_en``
+is 1. There is no separate capture mode.
+
+
+Lookup pipeline
+===============
+
+A request presented in cycle t has its result on the result pins throughout
+cycle t+7. The stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 12 28
+
+   * - stage
+     - work (registered at the end of the stage's cycle)
+     - cycle
+     - place
+   * - L0
+     - input registers of both ports
+     - t
+     - west end of the spine
+   * - L1
+     - map read for both ports, per-bank select (port, way), contention
+       check
+     - t+1
+     - west end
+   * - L2
+     - key and row broadcast register
+     - t+2
+     - middle of the spine
+   * - L3
+     - per-bank slot mux from L2 and the write, copy and clear sources into
+       the macro pins (address, ``ce_in``, ``we_in``, 128-bit write data).
+       The macros sample at the end of the cycle. The lookup key and tag are
+       registered at the channel mouth.
+     - t+3
+     - channel mouth
+   * - L4
+     - read data of both macros arrives and is registered with its syndrome
+     - t+4
+     - bank channel
+   * - L5
+     - correction and compare, with hit, port, way and action registered
+     - t+5
+     - bank channel
+   * - L6
+     - merge by lowest hitting way, registered at the output flops
+     - t+6
+     - west end
+   * - out
+     - result on the pins
+     - t+7
+     - west edge
+
+A lookup uses the map version that is active in its L1 cycle (t+1). A flip
+changes the active bit at one clock edge, so every lookup sees one whole
+version. Because of the ownership invariant (section Map) the two ports
+never select one bank in one cycle, and L1 needs no arbitration beyond the
+contention check.
+
+Contention is checked in L1. When both ports are valid on one table, port 0
+selects the table's banks and port 1 selects none. Port 1 keeps its valid
+bit through a four-stage delay line at the west end, so it still gets a
+result, a miss, in cycle t+7. Every valid lookup follows the same delay line,
+and a table whose active version names no bank gives a miss in the same way.
+
+The bank slot (one access of a macro pair per cycle, in L3) is given in this
+order: lookup, update write, copy read, copy write, clear write. The update
+window and the migration engine decide one cycle ahead, from the L1
+registers' bank use (which banks the lookups will take in L3 in the next
+cycle), so a lower source never meets a higher one in the same slot. An idle
+cycle of a bank is a cycle with no lookup and no update write in that bank's
+L3 slot.
+
+
+Data organization and ECC
+=========================
+
+Each bank holds 256 rows. A row holds a 96-bit key and a 24-bit action
+pointer, 120 data bits, under a (128,120) extended Hamming SEC-DED code:
+
+- Data bits: ``data[23:0]`` is the action, ``data[119:24]`` the key.
+- Codeword: ``code[119:0]`` is the data, ``code[126:120]`` the check bits
+  ``c[6:0]``, ``code[127]`` the overall parity.
+- Data bit i has the column h(i), the i-th 7-bit value of weight two or more
+  in increasing order (h(0) = 3, h(1) = 5, h(2) = 6, h(3) = 7, h(4) = 9, and
+  so on to h(119) = 127). Check bit j has the column 2^j. The 120 data
+  columns and 7 check columns are exactly the 127 non-zero 7-bit values.
+- ``c[j]`` is the XOR of the data bits whose column has bit j set.
+  ``code[127]`` makes the XOR of all 128 bits zero.
+- Syndrome: ``s[6:0]`` is the XOR of the columns of all set bits of
+  ``code[126:0]``, and ``q`` the XOR of all 128 bits. The syndrome register
+  holds ``{q, s}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - syndrome
+     - outcome
+   * - q = 0, s = 0
+     - no error
+   * - q = 1
+     - one error, corrected: in data bit i if s = h(i), in a check bit if s
+       is a power of two, in ``code[127]`` if s = 0
+   * - q = 0, s not 0
+     - uncorrectable: the way never hits, and the error is counted
+
+The all-zero codeword is valid and holds action 0, which is an empty row. A
+clean bank holds it in every row. Corrected rows are not written back. A
+corrected error costs nothing but a count, and a write-back would need a
+fourth write source in the slot order. An update rewrites the whole row
+anyway.
+
+The codeword is split over the two macros of the bank: ``code[63:0]`` in
+macro ``lo`` and ``code[127:64]`` in macro ``hi``. Both share address,
+``ce_in`` and ``we_in`` and are always read and written together. The row
+index of a lookup addresses the same row in every way of its table.
+
+Macro model
+-----------
+
+The kit's model of ``fakeram_256x64`` ORs a write into the old row, which is
+wrong for an overwrite memory. The project keeps its own model of the macro,
+under the same name and pins, used in every simulation and in sign-off:
+
+- A write at a rising edge with ``ce_in`` and ``we_in`` 1 replaces the row.
+- A rising edge with ``ce_in`` 1 loads ``rd_out`` with the row as it was
+  before the edge, for a read and a write alike, so a write cycle returns
+  the old row.
+- A rising edge with ``ce_in`` 0 makes ``rd_out`` unknown.
+- With ``ce_in`` 1, an unknown ``we_in`` or address makes the whole content
+  unknown, as in the kit's model.
+- The content is unknown at the start of simulation.
+- Error injection: a package that the testbench calls asks for a set of bits
+  to be inverted in one stored row of one macro, named by the end of its
+  hierarchical instance name (for example ``g_bank[3].u_bank.u_sram.u_hi``).
+  The inversion lasts until that row is next written. Nothing else in the
+  model depends on the package.
+
+
+Map
+===
+
+The map is kept in flops at the west end. It holds, for each of the eight
+tables, two descriptors (version 0 and 1) and one active bit. A descriptor
+has eight way slots of four bits, each a bank number from 0 to ``BANKS``-1,
+or 15 for an unused way. Lookups resolve through the active version. Control
+writes only the inactive version. After a core reset every slot is 15 and
+version 0 is active.
+
+The ownership invariant holds at every clock edge:
+
+- A bank is named by at most one table, over both versions of every table.
+- A bank is named at most once in each version.
+- A bank that a table names in slot k of either version appears in the
+  other version only in slot k.
+- No slot holds a value from ``BANKS`` to 14.
+
+The register block checks every descriptor write and command against the
+invariant, the clean mask and the engine state, and rejects what would
+break it (the codes and their order are in the interface note, section
+Result codes). Without the invariant two lookups could read one bank in one
+cycle, or a double write could land in another way's bank.
+
+While the inactive descriptor of a table differs from the active one in slot
+k, an update of way k is written to both banks in the same cycle (a double
+write). This is how a new or migrated way is filled.
+
+A flip inverts the active bit of one table at one clock edge. At the same
+edge the new inactive descriptor is set equal to the new active one, which
+ends the double writes. A bank that no version names after the flip is
+released.
+
+
+Clean banks and the clear engine
+================================
+
+A bank is clean when every row holds the all-zero codeword. Each bank has
+its own clear counter and a zero source in the channel. A clear writes rows
+0 to 255, one per cycle, in the lowest place of the slot order. Nothing else
+uses the slot of a bank that is being cleared (no table owns it, and no
+update targets it), so a clear takes exactly 256 cycles. ``CLEAN`` shows a
+bank as clean from the cycle after its last clear write until a descriptor
+write or command names it again.
+
+Clears start in two cases:
+
+- After a core reset every bank is cleared, all at once, in cycles 1 to 256
+  after the reset. The clear counters reset to a running clear of row 0.
+- A bank is released when a flip or a descriptor write leaves it named by no
+  version of any table (S5 in the review). If that happens at the edge that
+  ends cycle E, the clear starts in the first cycle from E+4 on in which no
+  lookup that could read the bank is left before L5, and no update in the
+  update resolve stage, the issue window or on the write bus still targets
+  the bank (S4). The lookup condition always holds from E+4 on, because the
+  last lookup that used the old map had its L1 cycle in E. When no update
+  targets the bank, its first clear write is in cycle E+4, E+5 or E+6.
+
+A descriptor write or command may name only a clean bank that no table
+owns. Without the clear, a bank handed to another table would return the old
+table's actions as hits.
+
+
+Update path
+===========
+
+The update path sits at the east end of the spine.
+
+U0 is a standard two-entry skid buffer: a main register and a skid register,
+with a registered ready. The pins reach the main register through a 2:1 mux
+and an enable only. ``update_ready`` falls when the skid register holds an
+entry, which happens only when the main register cannot move on. The ready
+register resets to 1, so ``update_ready`` is 1 in cycle 1 after a core
+reset.
+
+U1 is one register. The entry is SEC-DED encoded on its way from U0 into
+U1. In every cycle in which U1 holds an entry, it reads the active and the
+inactive slot of its table and way from the map. The entry leaves U1 at the
+end of a cycle in which it is not held and one of these holds:
+
+- Both slots are 15. The entry is dropped and counted.
+- The issue window holds fewer than four entries at the start of the cycle.
+  The entry enters the window with its active bank and, if the inactive
+  slot names a different bank, its inactive bank.
+
+An entry is held while a flip of its table is being prepared (the drain,
+section Migration engine). Because U1 reads the map in the cycle the entry
+leaves, a held entry takes the targets of the new version after the flip.
+An update is resolved, in the sense used below, in the cycle it leaves U1.
+
+U2 is the issue window, four entries. In every cycle it chooses, for the
+write bus in the next cycle, the oldest entry for which:
+
+- no target bank is used by a lookup in the next cycle's L3 slot (from the
+  L1 registers' bank use), and
+- no older entry in the window has a target bank in common.
+
+The chosen entry is registered onto the write bus, which runs from the east
+end to a register near the middle of the spine, and is written to every
+target bank in the L3 slot of the next cycle, all targets at once. Updates
+to one bank are thus written in order, and updates to different banks can
+pass each other, so one update waiting on a busy table does not block the
+others. One update is written per cycle. An update accepted in cycle a is
+in U0 in a+1, in U1 in a+2, in the window from a+3 and written at the
+earliest in a+4. The rules that a scoreboard uses are in the interface note,
+section Update visibility.
+
+During the drain of a table, the window writes each of that table's pending
+double writes to its inactive bank only (S2). That bank has no lookups, so
+each such entry is eligible at once.
+
+
+Migration engine
+================
+
+``MIGRATE(table, way, dst)`` moves one way of a table to a clean bank that
+no table owns. ``FLIP(table)`` flips a table whose inactive descriptor
+software has prepared. The engine serves one command at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - state
+     - code
+     - behaviour
+   * - idle
+     - 0
+     - after reset and after a flip. Takes a checked MIGRATE (to wait) or
+       FLIP (to drain).
+   * - wait
+     - 1
+     - the inactive slot of the way names dst. Waits until every update of
+       the table resolved before that change has been written (S1).
+   * - copy
+     - 2
+     - copies src to dst in the idle cycles of src.
+   * - drain
+     - 3
+     - holds new updates of the table in U1, writes its pending double
+       writes to the inactive banks, then flips.
+
+Steps of a migration:
+
+1. The register block checks the command (interface note, section Result
+   codes). If it is accepted in core cycle A, the inactive slot of the way
+   becomes dst at the edge that ends A, src is the bank in the active slot,
+   the pointer is set to 0 and the engine enters wait. From here until the
+   flip, src and dst are both named by the table, so the ownership checks
+   cover them, and FLIP and descriptor writes for this table are rejected.
+2. Wait. Updates of the table that left U1 at or before the edge ending A
+   were resolved to src only. The first copy read waits until every one of
+   them has had its write slot. Updates resolved later are double writes to
+   src and dst. Without this wait such an update, written to src after the
+   copy of its row, would be missing from dst after the flip.
+3. Copy. The pointer runs from 0 to 256. In every idle cycle of src the
+   engine reads row ``pointer`` of src in the L3 slot and advances the
+   pointer. The raw codeword, errors included, is taken from the src bank's
+   read register two cycles later onto a copy bus of its own, into a
+   four-entry copy buffer near the middle of the spine, and written to the
+   same row of dst in the first slot from three cycles after the read in
+   which dst has no update write. The copy therefore never waits for the
+   update write bus.
+4. Cancel. An update write to row r of dst cancels the copy of row r if
+   that copy was read before the update's slot and has not yet been
+   written, because the double write holds newer data. The cancelled copy
+   leaves the buffer at its turn without a write.
+5. Drain. The copy has landed in the cycle W of the last copy's write turn
+   (with the pointer at 256). From W+1 the engine is in drain: new updates of
+   the table are held in U1, and the window writes the table's pending
+   double writes to the inactive bank only. When neither the window nor the
+   write bus holds a double write of the table, the table flips at the edge
+   that ends cycle F, with W+1 <= F <= W+6. Lookups presented in cycle F or
+   later use the new version. A software FLIP accepted in core cycle A goes
+   through the same drain, with A in place of W.
+6. Release. After the flip, src is named by no version and is released and
+   cleared (section Clean banks and the clear engine). Its first clear write
+   is in cycle F+4 at the earliest.
+
+The copy reads never stop for a full buffer during the copy. A copy write is
+only held back by an update write to dst, and every such write is a double
+write that also takes the slot of src, so no copy read is issued in that
+cycle. At most four copies are between read and write at any time.
+
+The drain bound follows from the window. At most four entries of the table
+are pending at W+1. Every one is eligible at once and one entry is issued
+per cycle, so the last is chosen by W+4 and written in W+5. The engine sees
+the window and write bus free of them in its registered state in W+6 and
+flips at the end of that cycle at the latest. A steady stream of updates
+cannot delay the flip, because new ones are held in U1.
+
+If c is the idle cycle of the last copy read and no update of the table is
+in the update path, the last copy is written in cycle c+3 and the flip is at
+the end of cycle c+9 at the latest.
+
+Migration figure
+----------------
+
+``migration_idle_cycles`` counts the idle cycles of src from the first copy
+read until the pointer passes row 255 (reaches 256). Each idle cycle in the
+copy state issues one copy read, so the figure is exactly 256. The drain to
+the flip is not part of it and is bounded separately above.
+
+The testbench measures it through the ring. It starts the migration while
+the table is looked up in every cycle and no update of the table is pending,
+reads ``MIG_STATUS`` until the state is copy with the pointer at 0, then
+offers a known number n of cycles without a lookup of the table, and reads
+the pointer again, which must be n. It repeats this until the pointer reaches
+256, and the figure is the total of idle cycles offered.
+
+
+Register ring and core register block
+=====================================
+
+The ring node runs on ``ring_clk`` at the east end. It passes every flit
+through one register stage, which also serves as the input register of the
+ring pins, so a flit leaves one ring cycle after it arrived. The header
+rewrite (hop count, response bit, status) and the replacement of a fetch's
+data flit are a few gates between the pins and that register, timed against
+the 4 ns budget within the 10 ns period. The node remembers whether the
+previous flit was a header, which is all it needs to drop a data flit
+without its header. The frame format and the node's rules are in the
+interface note, section Register ring.
+
+Behind the node sits the ring side of the crossing (request register, held
+address, data and write flag, synchronized acknowledge) and the read buffer,
+which is empty, holds an outstanding read, or holds data with its address.
+A fetch with an empty buffer and no read outstanding answers error, so after
+a ring reset the master does not wait for data that will never come (S6).
+
+On the core side the crossing synchronizes the request, executes the access
+once in the core register block and raises the acknowledge with the read
+data held. The core register block holds ``COMMAND``, the result code, the
+counters and the contention flag, and reads the map, the engine state, and
+the clean and owned masks. It runs the checks on every descriptor write and
+command, in the order given in the interface note, and passes an accepted
+one to the map or the engine in the same cycle.
+
+The crossing's reset rules give the lower bound of 32 cycles on ``rst_n``.
+If the ring side has already seen the acknowledge and lowered its request
+while the core is in reset, the core must not leave reset still seeing the
+old request high. The ring side lowers the request one ring cycle after
+it sees the acknowledge, up to 20 ns after the acknowledge was sampled, and
+the core synchronizer takes about 3 ns more. A core reset of 32 ns covers
+that.
+
+
+Header bus
+==========
+
+``header_in`` is registered in a stage along the south edge (H0) and again
+in a stage along the north edge (H1), so ``header_out`` follows
+``header_in`` by exactly two cycles. The valid stages reset to 0 and take 0
+while the core is in reset. The data stages have no reset and are clock
+gated by the valid bit of their input: H0 data loads when
+``header_in_valid`` is 1, H1 data when the H0 valid bit is 1. The 513
+wires between the stages cross the die vertically on M5 and M7.
+
+
+Scan and clock gating
+=====================
+
+Scan is full. Every flop except the reset synchronizer stages becomes a scan
+flop after synthesis, and eight chains are stitched by placement:
+``scan_in[6:0]`` to ``scan_out[6:0]`` in the ``clk`` domain, about 1,000
+flops each, and chain 7 in the ``ring_clk`` domain, under 100 flops, so no
+chain crosses a clock. In the RTL ``scan_in`` is unused and ``scan_out`` is
+tied to 0.
+
+Every clock gate is an instance of ``tre_icg``, which instantiates the
+kit's integrated clock gate (``ICGx1_ASAP7_75t_R``, pins ``CLK``, ``ENA``,
+``SE``, ``GCLK``) with ``scan_en`` on its test enable. Synthesis may resize
+it. Gated groups are the L0 and L2 key registers (by port valid), the bank
+mouth, read and result registers (by access valid), the header data stages,
+the update skid, U1 and window entries (by load), the copy buffer, the map
+descriptors (by write) and the counters.
+
+The flow's constraints leave ``scan_en`` free, so that shift paths through
+the clock gates are timed and get hold repair. The sign-off modes fix it by
+case analysis.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+- Macros: 16 of 16.72 by 42.0 um, 702 um^2 each, 11,236 um^2 in all.
+- Cells: 48,000 at an average of about 0.12 um^2 (estimate before
+  synthesis), about 5,760 um^2.
+- At 52% utilization the core is (11,236 + 5,760) / 0.52 = 32,700 um^2. With
+  width 1.4 times height, the height is 152.8 um and the width 213.9 um. We
+  use a core of 214.0 by 153.09 um (567 rows of 0.27 um), and the die adds
+  1 um on each side for the pins, 216.0 by 155.09 um.
+- Macros take 34% of the core.
+
+Bank rows and spine
+-------------------
+
+Each bank is a pair of macros facing each other across a 17 um channel:
+macro ``hi`` on the west side of the channel, with its pins on the east
+edge, and macro ``lo`` on the east side, with its pins on the west edge.
+The macro's address, enables and clock pins sit at the top of its pin
+column (y 38.2 to 41.7 um in R0), the write data in the middle and the read
+data at the bottom, so each row of banks is oriented with the pin tops
+toward the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - 
+     - south row (banks 0 to 3)
+     - north row (banks 4 to 7)
+   * - ``hi`` orientation
+     - MY
+     - R180
+   * - ``lo`` orientation
+     - R0
+     - MX
+   * - y of macros (core)
+     - 7.0 to 49.0 um
+     - 104.0 to 146.0 um
+
+Across the core, from south to north: a 7 um strip for H0, the south bank
+row (42 um), the spine (55 um), the north bank row (42 um) and a 7 um strip
+for H1, 153 um in all.
+
+Along a row, from west to east: 3.12 um of margin, then four banks of 16.72
++ 17 + 16.72 = 50.44 um, with 2 um between the backs of neighbouring pairs
+(a 1 um halo on each), then 3.12 um. That is 4 x 50.44 + 3 x 2 + 2 x 3.12 =
+214.0 um. The banks start at x = 3.12, 55.56, 108.00 and 160.44 um, and the
+channel centres are at 28.34, 80.78, 133.22 and 185.66 um. The end margins
+beside the macros take a placement blockage.
+
+Each channel keeps a row halo of at most 1 um toward its macros, which
+leaves 15 um of rows. Taps are placed in every row segment of the channels
+by our own script, because the stock tap script skips rows beside a macro
+that are shorter than 14 um, and the early sign-off checks them. The read
+register, syndrome, decoder and comparator (L4 and L5) sit in the channel
+between the two pin columns, so both halves of a row reach one decoder over
+a few microns. At about 2,100 cells (about 250 um^2) in 630 um^2 of rows, a
+channel is at about 40% density. The key register and slot mux of L3 sit at
+the channel mouth in the spine, to keep the channel under 55%.
+
+The spine holds, from west to east:
+
+- West end, under the lookup and result pins: L0, the map, L1, the valid
+  delay line and L6 with the output flops.
+- Middle (x about 107 um): the L2 broadcast register, the write bus register
+  and the copy buffer, so that no L3 path is longer than about 85 um.
+- Channel mouths along both edges of the spine: the L3 slot muxes and key
+  registers of each bank.
+- East end, under the update, ring, clock, reset and scan pins: U0 to U2,
+  the migration engine, the clear control, the core register block, the
+  crossing, the reset synchronizers and the ring node.
+
+Routing
+-------
+
+Signals use M1 to M7. Macros block M1 to M4, so M5 to M7 run over them. The
+spine carries the key broadcast eastward (two ports of 104 bits), the write
+bus westward from the east end to the middle (128 data bits with row and
+bank enables), the copy bus (128 bits) between the banks and the middle, and
+the results westward (29 bits from each bank). The busiest cross-section of
+the spine carries about 710 horizontal wires against about 2,000 tracks on
+M4 (48 nm pitch) and M6 (64 nm pitch) over 55 um, about 35%. The 513 header
+wires run vertically on M5 and M7 across the macros and the spine.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 18 20
+
+   * - edge
+     - interfaces
+     - pins
+     - span, layers
+     - spacing per layer
+   * - west
+     - lookup 0 and 1, result 0 and 1
+     - 268
+     - spine, M4 and M6
+     - 0.41 um
+   * - east
+     - update, ring, clocks, resets, scan
+     - 194
+     - spine, M4 and M6
+     - 0.57 um
+   * - south
+     - ``header_in``
+     - 513
+     - full width, M5 and M7
+     - 0.83 um
+   * - north
+     - ``header_out``
+     - 513
+     - full width, M5 and M7
+     - 0.83 um
+
+Power
+-----
+
+M8 and M9 carry the power grid, fed over the block's M9 pins, with stacks
+down to the macros' M4 supply rails and to the M1 rails of the cells. Each
+macro is taken as 4 mW (64 mW for the sixteen) in the IR-drop analysis,
+which must stay within 2% on each rail. The strap widths and pitches are set
+in the grid script and the drop is measured, not estimated here.
+
+
+Timing budget
+=============
+
+At SS (0.63 V, 100 C) with 5% OCV, 30 ps of setup uncertainty and about 80
+ps of flop clock-to-output and setup, a stage has about 850 ps for logic and
+wire. The estimates below are before synthesis. The macro's clock to output
+of 218 ps is taken as 240 ps, 10% more, because the kit gives one typical
+view for all corners, so every figure that rests on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - stage
+     - path
+     - wire
+     - estimate
+   * - L0
+     - lookup pins to L0 flops
+     - < 10 um
+     - 400 ps outside, 40 ps inside
+   * - L1
+     - L0, map mux (16:1 of 32 bits), slot compares, port select, to L1
+     - < 30 um
+     - 400 ps
+   * - L2
+     - L1 at the west end to the L2 register in the middle
+     - 100 um
+     - 250 ps
+   * - L3
+     - L2, write bus or copy buffer, to the mouth mux and the macro pins
+       (setup 50 ps) and the mouth key register
+     - 85 um
+     - 400 ps
+   * - L4
+     - macro clock to output (240 ps), syndrome XOR trees, to the read
+       register
+     - 20 um
+     - 450 ps
+   * - L5
+     - syndrome decode, correction, 96-bit compare, action test, to L5
+     - local
+     - 450 ps
+   * - L6
+     - L5 in the channels to the west output flops, lowest-way select
+     - 220 um
+     - 670 ps, the worst
+   * - result out
+     - output flops, AND gate, pins
+     - < 10 um
+     - 450 ps outside
+   * - U0
+     - update pins, 2:1 mux, main register
+     - < 10 um
+     - 550 ps outside, 40 ps inside
+   * - U0 to U1
+     - SEC-DED encoder
+     - local
+     - 300 ps
+   * - U1 to U2
+     - U1 table and way to the map at the west end, slot mux, banks back
+       east, window entry
+     - 430 um
+     - 650 ps
+   * - U2 issue
+     - L1 bank use from the west end, eligibility and oldest choice, 4:1
+       entry mux, to the write bus register in the middle
+     - 320 um
+     - 650 ps
+   * - copy bus
+     - src read register to the copy buffer
+     - 130 um
+     - 250 ps
+   * - header
+     - H0 to H1
+     - 146 um
+     - 200 ps, 500 ps outside at each end
+   * - ring
+     - ring pins, node logic, ring output registers
+     - local
+     - 4 ns outside, 0.3 ns inside, of 10 ns
+   * - crossing
+     - held data into the other domain
+     - local
+     - max delay 1.0 ns
+
+U1 to U2 and the U2 issue are the tightest paths outside the lookup pipeline.
+If they miss, the first fix is to move the window's eligibility logic
+toward the middle of the spine, since the write bus register sits there
+anyway.
+
+Every macro input needs about 50 ps of hold at every corner, which the L3
+paths get from hold buffers at the channel mouths.
+
+
+Units
+=====
+
+The RTL is SystemVerilog, one module per file, each named after its module.
+Instance names that the testbench depends on are fixed: bank b is
+``g_bank[b].u_bank``, its macro pair ``u_sram``, and the macros ``u_lo`` and
+``u_hi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - module
+     - role
+     - stage
+     - place
+   * - ``tre``
+     - top: instances, output AND gates, ``scan_out`` tied to 0
+     - 
+     - 
+   * - ``tre_pkg``
+     - parameters (``BANKS`` = 8, ``TABLES`` = 8, ``WAYS`` = 8), register
+       addresses, result codes, opcodes, state codes
+     - 
+     - 
+   * - ``tre_icg``
+     - clock gate wrapper around the kit's ICG cell
+     - 
+     - 
+   * - ``tre_sync``
+     - two-flop synchronizer of one level, no reset
+     - 
+     - 
+   * - ``tre_reset_sync``
+     - two-flop reset synchronizer, registered output, no reset
+     - 
+     - east
+   * - ``tre_sram``
+     - the two ``fakeram_256x64`` of one bank, ``lo`` and ``hi``
+     - L3, L4
+     - bank
+   * - ``tre_lookup_in``
+     - input registers of both lookup ports
+     - L0
+     - west
+   * - ``tre_map``
+     - descriptors and active bits, write ports, owned mask
+     - L1
+     - west
+   * - ``tre_select``
+     - map read per port, per-bank select, contention
+     - L1
+     - west
+   * - ``tre_bcast``
+     - key and row broadcast register
+     - L2
+     - middle
+   * - ``tre_bank``
+     - one bank: slot mux, mouth registers, ``tre_sram``, read register
+       with syndrome, correction and compare, clear counter
+     - L3 to L5
+     - mouth, channel
+   * - ``tre_secded_enc``
+     - encoder, 120 to 128 bits, combinational
+     - U0 to U1
+     - east
+   * - ``tre_secded_syndrome``
+     - syndrome ``{q, s}`` of a codeword, combinational
+     - L4
+     - channel
+   * - ``tre_secded_dec``
+     - correction and error class from codeword and syndrome,
+       combinational
+     - L5
+     - channel
+   * - ``tre_merge``
+     - valid delay line, lowest-way merge, output registers
+     - L6
+     - west
+   * - ``tre_update_skid``
+     - two-entry skid buffer, registered ready
+     - U0
+     - east
+   * - ``tre_update_resolve``
+     - U1 register, encoder, map read, hold and drop
+     - U1
+     - east
+   * - ``tre_update_window``
+     - four-entry issue window, drain conversion, write bus register
+     - U2
+     - east, middle
+   * - ``tre_migrate``
+     - command execution, state machine, copy control, copy buffer, cancel,
+       drain and flip
+     - 
+     - east, middle
+   * - ``tre_clear``
+     - clean mask, release detection, clear start
+     - 
+     - east
+   * - ``tre_regs``
+     - core register block: decode, checks, result code, counters, flag
+     - 
+     - east
+   * - ``tre_handshake``
+     - four-phase crossing, ring side and core side
+     - 
+     - east
+   * - ``tre_ring_node``
+     - ring flit register, frame rules, read buffer
+     - 
+     - east
+   * - ``tre_header``
+     - header stages H0 and H1
+     - 
+     - south, north
+
+``tre_icg`` has the ports ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``. ``tre_sync`` has ``clk``, ``d`` and ``q``. ``tre_reset_sync``
+has ``clk``, ``rst_n`` (the pin) and ``reset_n`` (synchronized, active low).
+``tre_sram`` has ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata[127:0]``
+and ``rdata[127:0]``. ``tre_secded_enc`` maps ``data[119:0]`` to
+``code[127:0]``, ``tre_secded_syndrome`` maps ``code[127:0]`` to
+``syndrome[7:0]`` (bit 7 is q), and ``tre_secded_dec`` maps ``code[127:0]``
+and ``syndrome[7:0]`` to ``data[119:0]``, ``corrected`` and
+``uncorrectable``.
+
+Signals between units
+---------------------
+
+Per-port signals are packed arrays indexed by port (``[1:0]``), per-bank
+signals by bank (``[BANKS-1:0]``). The map is ``map_desc[7:0][1:0][7:0][3:0]``
+(table, version, slot, bank number). In the cycle column, t is the cycle of
+a lookup request, c the L3 slot cycle of a bank access, and a the cycle of
+an update's acceptance. "reg" is a register output that may change in any
+cycle, "comb" a signal that is valid in the cycle it is produced. Banks
+receive the shared bus signals and pick their own bit of the per-bank ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 18 26 18
+
+   * - signal
+     - width
+     - from
+     - to
+     - cycle
+   * - ``core_reset_n``
+     - 1
+     - ``tre_reset_sync``
+     - every core unit, ``tre`` AND gates
+     - reg
+   * - ``ring_reset_n``
+     - 1
+     - ``tre_reset_sync``
+     - ``tre_ring_node``, ``tre_handshake``, ``tre`` AND gates
+     - reg (ring)
+   * - ``l0_valid``, ``l0_table``, ``l0_row``, ``l0_key``
+     - 2, 2x3, 2x8, 2x96
+     - ``tre_lookup_in``
+     - ``tre_select``
+     - t+1
+   * - ``map_desc``
+     - 512
+     - ``tre_map``
+     - ``tre_select``, ``tre_update_resolve``, ``tre_regs``, ``tre_migrate``
+     - reg
+   * - ``map_active``
+     - 8
+     - ``tre_map``
+     - same as ``map_desc``
+     - reg
+   * - ``map_owned``
+     - BANKS
+     - ``tre_map``
+     - ``tre_regs``, ``tre_clear``
+     - comb from map registers
+   * - ``desc_write_en``, ``desc_write_table``, ``desc_write_version``,
+       ``desc_write_half``, ``desc_write_data``
+     - 1, 3, 1, 1, 16
+     - ``tre_regs``
+     - ``tre_map``
+     - comb, applied at the end of the access cycle
+   * - ``mig_set_en``, ``mig_set_table``, ``mig_set_way``, ``mig_set_bank``
+     - 1, 3, 3, 4
+     - ``tre_migrate``
+     - ``tre_map``
+     - comb in the MIGRATE access cycle A
+   * - ``flip_en``, ``flip_table``
+     - 1, 3
+     - ``tre_migrate``
+     - ``tre_map``
+     - reg, the flip is at the end of the cycle
+   * - ``l1_valid``
+     - 2
+     - ``tre_select``
+     - ``tre_merge``
+     - t+2
+   * - ``l1_bank_use``, ``l1_bank_port``, ``l1_bank_way``
+     - BANKS, BANKS, BANKSx3
+     - ``tre_select``
+     - ``tre_bcast``, and ``l1_bank_use`` also to ``tre_update_window``,
+       ``tre_migrate``
+     - t+2 (bank use in slot t+3)
+   * - ``l1_row``, ``l1_key``
+     - 2x8, 2x96
+     - ``tre_select``
+     - ``tre_bcast``
+     - t+2
+   * - ``l1_contention``
+     - 1
+     - ``tre_select``
+     - ``tre_regs``
+     - t+2
+   * - ``l2_bank_use``, ``l2_bank_port``, ``l2_bank_way``
+     - BANKS, BANKS, BANKSx3
+     - ``tre_bcast``
+     - ``tre_bank``
+     - t+3 = c
+   * - ``l2_row``, ``l2_key``
+     - 2x8, 2x96
+     - ``tre_bcast``
+     - ``tre_bank``
+     - t+3 = c
+   * - ``wr_bank``, ``wr_row``, ``wr_data``
+     - BANKS, 8, 128
+     - ``tre_update_window``
+     - ``tre_bank``, ``tre_migrate``, ``tre_clear``
+     - c (write bus register)
+   * - ``wr_table``, ``wr_double``
+     - 3, 1
+     - ``tre_update_window``
+     - ``tre_migrate``
+     - c
+   * - ``iss_valid``, ``iss_bank``, ``iss_row``, ``iss_entry``
+     - 1, BANKS, 8, 4
+     - ``tre_update_window``
+     - ``tre_migrate``
+     - comb in c-1, for the write in slot c
+   * - ``win_valid``, ``win_table``, ``win_double``, ``win_bank``
+     - 4, 4x3, 4, 4xBANKS
+     - ``tre_update_window``
+     - ``tre_migrate``, ``tre_clear``
+     - reg
+   * - ``win_space``
+     - 1
+     - ``tre_update_window``
+     - ``tre_update_resolve``
+     - reg (fewer than four entries)
+   * - ``u0_valid``, ``u0_table``, ``u0_way``, ``u0_row``, ``u0_key``,
+       ``u0_action``
+     - 1, 3, 3, 8, 96, 24
+     - ``tre_update_skid``
+     - ``tre_update_resolve``
+     - a+1 at the earliest
+   * - ``u0_ready``
+     - 1
+     - ``tre_update_resolve``
+     - ``tre_update_skid``
+     - comb (U1 empty or leaving)
+   * - ``update_ready_q``
+     - 1
+     - ``tre_update_skid``
+     - ``tre`` AND gate
+     - reg
+   * - ``u1_move``, ``u1_table``, ``u1_row``, ``u1_code``,
+       ``u1_active_bank``, ``u1_inactive_bank``
+     - 1, 3, 8, 128, 4, 4
+     - ``tre_update_resolve``
+     - ``tre_update_window``
+     - comb, enters the window at the end of the cycle (a+2 at the
+       earliest), with inactive bank 15 when equal to the active one
+   * - ``u1_drop``
+     - 1
+     - ``tre_update_resolve``
+     - ``tre_regs``
+     - comb
+   * - ``drain_valid``, ``drain_table``
+     - 1, 3
+     - ``tre_migrate``
+     - ``tre_update_resolve`` (hold), ``tre_update_window`` (inactive bank
+       only)
+     - reg
+   * - ``cp_read_bank``, ``cp_read_row``
+     - BANKS, 8
+     - ``tre_migrate``
+     - ``tre_bank``
+     - c (registered)
+   * - ``cp_rd_valid``, ``cp_rd_data``
+     - 1, 128 per bank
+     - ``tre_bank``
+     - ``tre`` OR into ``cp_bus_valid``, ``cp_bus_data`` for ``tre_migrate``
+     - c+2 of the copy read, data 0 when not valid
+   * - ``cp_write_bank``, ``cp_write_row``, ``cp_write_data``
+     - BANKS, 8, 128
+     - ``tre_migrate``
+     - ``tre_bank``
+     - c (registered)
+   * - ``mig_busy``, ``mig_state``, ``mig_pointer``
+     - 1, 3, 9
+     - ``tre_migrate``
+     - ``tre_regs``
+     - reg
+   * - ``mig_table``, ``mig_way``, ``mig_src``, ``mig_dst``
+     - 3, 3, 4, 4
+     - ``tre_migrate``
+     - ``tre_regs``
+     - reg
+   * - ``cmd_migrate``, ``cmd_flip``, ``cmd_table``, ``cmd_way``, ``cmd_dst``
+     - 1, 1, 3, 3, 4
+     - ``tre_regs``
+     - ``tre_migrate``
+     - comb in the access cycle A, checked
+   * - ``clr_start``
+     - BANKS
+     - ``tre_clear``
+     - ``tre_bank``
+     - reg pulse in s, clear writes in s+1 to s+256
+   * - ``clr_done``
+     - BANKS
+     - ``tre_bank``
+     - ``tre_clear``
+     - comb in the slot of the last clear write
+   * - ``clean_mask``
+     - BANKS
+     - ``tre_clear``
+     - ``tre_regs``
+     - reg
+   * - ``l5_valid``, ``l5_port``, ``l5_way``, ``l5_hit``, ``l5_action``
+     - BANKS, BANKS, BANKSx3, BANKS, BANKSx24
+     - ``tre_bank``
+     - ``tre_merge``
+     - t+6
+   * - ``l5_corrected``, ``l5_uncorrectable``
+     - BANKS, BANKS
+     - ``tre_bank``
+     - ``tre_regs``
+     - t+6, only with ``l5_valid``
+   * - ``result_valid_q``, ``result_hit_q``, ``result_action_q``
+     - 2, 2, 2x24
+     - ``tre_merge``
+     - ``tre`` AND gates
+     - t+7
+   * - ``acc_valid``, ``acc_write``, ``acc_addr``, ``acc_wdata``
+     - 1, 1, 6, 16
+     - ``tre_handshake``
+     - ``tre_regs``
+     - comb pulse (core), fields held
+   * - ``acc_rdata``
+     - 16
+     - ``tre_regs``
+     - ``tre_handshake``
+     - comb in the ``acc_valid`` cycle
+   * - ``hs_start``, ``hs_write``, ``hs_addr``, ``hs_wdata``
+     - 1, 1, 6, 16
+     - ``tre_ring_node``
+     - ``tre_handshake``
+     - ring cycle of the data flit
+   * - ``hs_idle``, ``hs_done``, ``hs_rdata``
+     - 1, 1, 16
+     - ``tre_handshake``
+     - ``tre_ring_node``
+     - ring, ``hs_done`` pulses when the acknowledge is seen, with the data
+   * - ``ring_out_valid_q``
+     - 1
+     - ``tre_ring_node``
+     - ``tre`` AND gate
+     - ring reg
+   * - ``header_out_valid_q``
+     - 1
+     - ``tre_header``
+     - ``tre`` AND gate
+     - reg
+
+Notes for the units:
+
+- ``tre_bank``: the slot mux gives the slot to the first of lookup
+  (``l2_bank_use``), update write (``wr_bank``), copy read, copy write and
+  clear. The others are never scheduled into a taken slot, and an assertion
+  checks that. The clear counter advances only when its write takes the
+  slot. The mouth registers hold key, port, way and a copy tag. The read
+  register loads only in the cycle after an access, so unknown read data
+  after an idle cycle never enters the pipeline.
+- ``tre_select``: bank b is used by port p when the port is served and a
+  slot of its table's active descriptor holds b. Port 1 is not served under
+  contention.
+- ``tre_merge``: for port p it takes the banks with ``l5_valid``,
+  ``l5_port`` = p and ``l5_hit``, and picks the lowest ``l5_way``. The
+  output registers load 0 for hit and action when there is no result.
+- ``tre_update_window``: the targets of an entry are its active and
+  inactive bank. While ``drain_valid`` names its table and the inactive bank
+  differs from the active one, only the inactive bank counts.
+- ``tre_migrate``: for the wait state it notes, at the edge ending A, the
+  window entries that hold the table in cycle A+1. These include an entry
+  that ``u1_move`` brings in at that edge, and exclude one that
+  ``iss_entry`` takes out, which the write bus then holds in A+1 and which is
+  noted as well. A note is cleared when ``iss_entry`` picks its entry. The
+  first copy read may be in a slot after the write of every noted entry.
+  Idle of src in slot c is known in c-1 from ``l1_bank_use`` and
+  ``iss_bank``. A copy read in slot c is in the buffer from c+3. A copy write
+  in slot c is scheduled in c-1 when ``iss_bank`` does not name dst, and
+  ``iss_row`` against the buffered rows gives the cancels.
+- ``tre_clear``: a bank whose ``map_owned`` bit falls starts its release.
+  Its ``clr_start`` is raised when the conditions of section Clean banks and
+  the clear engine hold. A bank whose bit rises loses its clean bit.
+- ``tre_regs`` passes ``acc_valid`` writes to ``DESC`` and ``COMMAND`` through
+  the checks and updates the result code in the same cycle.
+
+
+Verification plan
+=================
+
+The reference model and the self-checking testbench are written from this
+plan and the interface note, by someone other than the RTL's author. The
+testbench drives only the pins and the macro model's error-injection
+package. It acts as key generator, control plane, ring master and header
+source, and checks every result, every header vector and every ring
+response in every cycle, valid or not. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - covers
+   * - ``+test=workload``
+     - two lookups per cycle to different tables with updates to other
+       tables and a migration. Prints ``lookups_per_kcycle``,
+       ``lookup_latency_cycles``, ``lookup_latency_spread_cycles`` and
+       ``migration_idle_cycles`` (measured as in section Migration figure),
+       and gives the activity for power. Also a migration while another
+       table takes one update per cycle.
+   * - ``+test=reset_core``
+     - core reset alone in mid-traffic, asserted in a cycle with update
+       valid and ready high and with results due, map and banks cleared,
+       clean mask from cycle 257, lookup, update and header vector in cycle
+       1, a register access pending across the reset executed once, the
+       ring going on
+   * - ``+test=reset_ring``
+     - ring reset alone at every flit position of a frame, malformed frames
+       dropped, registers unchanged, fetch error after the reset, the core
+       going on with lookups and a migration
+   * - ``+test=contention``
+     - both ports on one table, port 1 misses at the normal latency, flag
+       and counter, counter saturation and clearing
+   * - ``+test=ecc``
+     - single errors in data, check and parity bits, double errors, hits
+       with corrected rows, no hit on uncorrectable rows, counters, a row
+       copied with its error
+   * - ``+test=migrate_cmds``
+     - every result code and its check order, FLIP and descriptor write at
+       pointer 100, a bank removed from an inactive descriptor is cleared,
+       clean and owned masks, status and target registers
+   * - ``+test=ring``
+     - header layout, hop counts, responses passed through, back-to-back
+       frames answered busy, not ready, fetch, reserved opcode, repeated
+       writes
+   * - ``+test=handover``
+     - a bank handed from one table to another (old keys miss), an update
+       accepted just before MIGRATE, updates to the migrating way, the
+       drain under lookups in every cycle with the flip within its bound
+       (seen through an error injected into src), a pending write against
+       the clear of a released bank
+   * - ``+test=update_load``
+     - update rate with two tables looked up in every cycle, updates to
+       other tables accepted every cycle, the skid buffer with U1 stalled,
+       update visibility and write times
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - random lookups, updates, register traffic, migrations, flips and
+       errors against the reference model
+
+``BANKS`` of 7 and 9 is checked by a short simulation outside sign-off,
+since the sign-off testbench does not override parameters. Separate
+project scripts run a scan shift simulation through every chain and a short
+four-state simulation in which no control output is unknown after reset.
