@@ -1,0 +1,61 @@
+# TOOLS
+THREADS ?= 8
+
+SYNTH_EXE := $(shell command -v gatesyn)
+PNR_EXE   := $(shell command -v laypnr)
+
+# SYNTHESIS
+# Slow corner, LVT first (it gives the registers), macros last.
+SYNTH_VTS  := LVT RVT SLVT
+LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
+SYNTH_LIBS  = $(foreach vt,$(SYNTH_VTS),$(foreach group,$(LIB_GROUPS),$(wildcard $(PLATFORM_COPY)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS  = $(PLATFORM_COPY)/lib/NLDM/fakeram_256x64.lib
+SYNTH_OUT   = $(FLOW_BUILD)/synth
+SYNTH_TOP   = tre
+
+# The flow SDC sources signoff's port-budget procedures from its folder.
+SIGNOFF_SDC_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
+
+define run_synthesis
+	$(SYNTH_EXE) --run-record $(SYNTH_OUT)/run.json $(ROOT)/tools/synth.tcl \
+	    design=$(DESIGN_JSON) sdc=$(FLOW_SDC) out=$(SYNTH_OUT) \
+	    "libs=$(SYNTH_LIBS)" "macro_libs=$(MACRO_LIBS)" sdc_dir=$(SIGNOFF_SDC_DIR) threads=$(THREADS) \
+	    > $(SYNTH_OUT)/synth.log 2>&1
+endef
+
+# Cells, registers and area of the last synthesis, as one line
+define synthesis_figures
+	awk '$$1 == "cells" || $$1 == "registers" || $$1 == "area" {printf "%s %s  ", $$1, $$2}' $(SYNTH_OUT)/results.txt
+endef
+
+# LAYOUT
+# The stock flow with the router as OPENROAD_EXE. -o keeps make from rebuilding the
+# netlist, which synthesis has already put in place.
+# Folders of one run of the stock flow: $(1) is the variant (base, ci) and $(2) its folder.
+define run_orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_VARIANT=$(1) WORK_HOME=$(ROOT)/$(2) \
+	    RESULTS_DIR=$(ROOT)/$(2)/results LOG_DIR=$(ROOT)/$(2)/logs \
+	    REPORTS_DIR=$(ROOT)/$(2)/reports OBJECTS_DIR=$(ROOT)/$(2)/objects \
+	    PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) SDC_FILE=$(ROOT)/$(FLOW_SDC) \
+	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	    -o $(ROOT)/$(2)/results/1_2_yosys.v -o $(ROOT)/$(2)/results/1_2_yosys.sdc
+endef
+
+# A script of OpenROAD commands in the router, one design per session
+define run_pnr
+	$(PNR_EXE) -exit -no_init -threads $(THREADS)
+endef
+
+# DEF of each saved database, since OpenROAD can't read the router's databases
+define write_defs
+	for odb in $(1); do \
+	    ODB_FILE=$$odb DEF_FILE=$${odb%.odb}.def $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/flow/write_def.tcl \
+	        > $${odb%.odb}.def.log 2>&1 || { tail -20 $${odb%.odb}.def.log; exit 1; }; \
+	done
+endef
+
+# CI checks of a placed database: $(1) database, $(2) report file
+define check_placed_design
+	$(ROOT)/tools/check_placed.sh $(1) $(FLOW_SDC) $(2) $(SYNTH_LIBS) $(MACRO_LIBS)
+endef
