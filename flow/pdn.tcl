@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] names.tcl]
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Signals stay on M1 to M7. M9 straps run north-south and are the block's supply pins,
+# and narrow via stacks drop from every M9 strap to the M2 rails over the cell rows.
+# Widths and pitches are derived in power_grid.rst.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.0 -pitch 10.08 -spacing 4.04 -offset 2.52
+add_pdn_connect -grid core -layers {M1 M2}
+# Two columns of cuts keep each stack about 0.1 um wide on the signal layers.
+# The cut pitch above M6 keeps pdngen's arrays within the deck's via spacing.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7} -ongrid {M3 M5 M7} -cut_pitch {0.34 0.1}
+
+# MACRO GRID
+# Over each SRAM, M8 straps tie the M9 straps together east-west, and stacks drop from
+# M9 onto the macro's M4 supply stripes. M8 lies only over the macros: over the rows it
+# would cover rails of the other net and cut their stacks. Each M8 strap is centred on
+# an M4 stripe of its own net for the same reason.
+set master [[ord::get_db] findMaster $::bank_macro_master]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc stripe_centres {master net dbu} {
+    set centres {}
+    foreach mpin [[$master findMTerm $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend centres [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+    }
+    return [lsort -real $centres]
+}
+set vdd_stripes [stripe_centres $master VDD $dbu]
+set vss_stripes [stripe_centres $master VSS $dbu]
+set stripe_pitch [expr {[lindex $vdd_stripes 1] - [lindex $vdd_stripes 0]}]
+set m8_width 0.2
+set vdd_centre [lindex $vdd_stripes 2]
+set vss_centre [lindex $vss_stripes 5]
+
+define_pdn_grid -name sram -macro -cells $::bank_macro_master -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M8 -width $m8_width -pitch [expr {6 * $stripe_pitch}] \
+    -offset [expr {$vdd_centre - $m8_width / 2}] -spacing [expr {$vss_centre - $vdd_centre - $m8_width}]
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.34 0.1}
+add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.34 0.1}
