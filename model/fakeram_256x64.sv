@@ -12,7 +12,7 @@ module fakeram_256x64 (
 
   // IDENTITY FROM THE INSTANCE PATH
   // The netlist instantiates the macro without parameters, so the bank number and half are taken from the
-  // instance path: the digits after the last "bank" and the last two letters ("lo" or "hi").
+  // instance path: the last "bank" that digits follow (g_bank[3], bank_3) and the last two letters ("lo" or "hi").
   int  my_bank;
   bit  my_half;
   bit  my_known;
@@ -21,30 +21,30 @@ module fakeram_256x64 (
     int pos;
     int i;
     int value;
+    int digits;
     string tail;
     bank  = -1;
     half  = 1'b0;
     known = 1'b0;
-    pos   = -1;
     for (i = 0; i + 3 < path.len(); i++) begin
       if (path.substr(i, i + 3) == "bank") begin
         pos = i + 4;
+        while (pos < path.len() && (path[pos] == "[" || path[pos] == "_" || path[pos] == "\\")) begin
+          pos++;
+        end
+        value  = 0;
+        digits = 0;
+        while (pos < path.len() && path[pos] >= "0" && path[pos] <= "9") begin
+          value = value * 10 + int'(path[pos]) - 48;
+          pos++;
+          digits++;
+        end
+        if (digits > 0) begin
+          bank = value;
+        end
       end
     end
-    if (pos < 0) begin
-      return;
-    end
-    while (pos < path.len() && (path[pos] < "0" || path[pos] > "9")) begin
-      pos++;
-    end
-    value = 0;
-    i = 0;
-    while (pos < path.len() && path[pos] >= "0" && path[pos] <= "9") begin
-      value = value * 10 + int'(path[pos]) - 48;
-      pos++;
-      i++;
-    end
-    if (i == 0) begin
+    if (bank < 0) begin
       return;
     end
     tail = path;
@@ -61,7 +61,6 @@ module fakeram_256x64 (
       half  = 1'b1;
       known = 1'b1;
     end
-    bank = value;
   endfunction
 
   initial begin
