@@ -1,0 +1,484 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+try:
+    import odb
+except ImportError:
+    # OpenROAD's reader gives DEF, LEF and connectivity, so the script runs inside its Python
+    try:
+        os.execvp("openroad", ["openroad", "-python", "-no_splash", "-exit", __file__, *sys.argv[1:]])
+    except OSError as error:
+        sys.exit(f"check_floorplan: cannot run: openroad -python is not available ({error})")
+
+# TARGETS
+ASPECT = 1.4                 # die width over height
+ASPECT_TOLERANCE = 0.01      # relative
+UTILIZATION = 52.0           # percent of the core, standard cells and macros
+UTILIZATION_TOLERANCE = 2.0  # points
+MACRO = "fakeram_256x64"
+BANKS = 8
+BANKS_PER_ROW = 4            # banks 0 to 3 south, 4 to 7 north
+ORIENTATION = {"south": {"hi": "MY", "lo": "R0"}, "north": {"hi": "R180", "lo": "MX"}}  # pin tops face the spine
+HALVES = ("hi", "lo")
+CHANNEL_UM = (16.5, 17.5)    # between the hi and lo macro of one bank
+SPINE_UM = (50.0, 60.0)      # between the south and north macro rows
+BACK_GAP_UM = 2.0            # between neighbouring pairs, back to back, a 1 um halo on each
+HALO_UM = 1.0
+TOP_LAYER = "M7"
+CHAINS = 8
+RING_CHAIN = 7               # the other chains shift on clk
+
+PIN_SIDES = [
+    (r"lookup\d*_", "west"), (r"result\d*_", "west"),
+    (r"update_", "east"), (r"ring_", "east"), (r"(clk|rst_n)$", "east"), (r"scan_", "east"),
+    (r"header_in", "south"), (r"header_out", "north"),
+]
+
+SETTINGS = ["PLATFORM", "PLATFORM_DIR", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "MAX_ROUTING_LAYER", "CORE_UTILIZATION",
+            "CORE_ASPECT_RATIO", "DIE_AREA", "MACRO_ROWS_HALO_X", "MACRO_PLACE_HALO"]
+
+
+class CannotRun(Exception):
+    pass
+
+
+class Report:
+    def __init__(self, expected):
+        self.expected = set(expected)
+        self.failed = []
+        self.expected_seen = set()
+
+    def item(self, name, passed, text, reason=None):
+        if not passed and reason and reason in self.expected:
+            self.expected_seen.add(reason)
+            print(f"XFAIL {name}: {text} (expected: {reason})")
+            return
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+        if not passed:
+            self.failed.append(name)
+
+    def finish(self):
+        for reason in sorted(self.expected - self.expected_seen):
+            print(f"FAIL expect: {reason} was expected and did not occur (drop --expect {reason})")
+            self.failed.append(reason)
+        verdict = "FAIL" if self.failed else "PASS"
+        print(f"check_floorplan: {verdict}" + (f", {len(self.failed)} items: {', '.join(self.failed)}" if self.failed else ""))
+        return 1 if self.failed else 0
+
+
+# FLOW SETTINGS
+def make_values(files, names):
+    """Variables as make sees them after reading the files in order."""
+    printer = "show:\n\t@:" + "".join(f"$(info {name}=$({name}))" for name in names) + "\n"
+    command = ["make", "-s", "--no-print-directory"] + [word for path in files for word in ("-f", str(path))] + ["-f", "-", "show"]
+    result = subprocess.run(command, input=printer, capture_output=True, text=True)
+    if result.returncode:
+        raise CannotRun(f"make could not read {' '.join(map(str, files))}: {result.stderr.strip()}")
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("=")
+        values[name] = value.strip()
+    return values
+
+
+def settings(config):
+    if not config.is_file():
+        raise CannotRun(f"no settings file {config}")
+    values = make_values([config], SETTINGS)
+    platform = Path(values.get("PLATFORM_DIR") or Path(os.environ.get("FLOW_HOME", "")) / "platforms" / values.get("PLATFORM", ""))
+
+    # The flow reads the platform's settings after the design's, so its defaults apply where the design sets nothing
+    if not (platform / "config.mk").is_file():
+        raise CannotRun(f"no platform settings at {platform}/config.mk (build the platform copy first)")
+    return make_values([config, platform / "config.mk"], SETTINGS)
+
+
+def lef_files(values):
+    files = [values.get("TECH_LEF", ""), values.get("SC_LEF", "")] + values.get("ADDITIONAL_LEFS", "").split()
+    files = [Path(name) for name in files if name]
+    missing = [str(path) for path in files if not path.is_file()]
+    if len(files) < 2 or missing:
+        raise CannotRun(f"LEF files missing: {', '.join(missing) or 'TECH_LEF or SC_LEF is not set'}")
+    return files
+
+
+# DATABASE
+def load(lefs, def_path):
+    if not def_path.is_file():
+        raise CannotRun(f"no DEF {def_path}")
+    database = odb.dbDatabase.create()
+    for lef in lefs:
+        if not lef.is_file():
+            raise CannotRun(f"no LEF {lef}")
+        odb.read_lef(database, str(lef))
+    if database.getTech() is None or not database.getLibs():
+        raise CannotRun(f"the LEF files gave no technology or no cells: {', '.join(map(str, lefs))}")
+    if not odb.read_def(database.getTech(), str(def_path)) or not database.getChip():
+        raise CannotRun(f"could not read {def_path}")
+    block = database.getChip().getBlock()
+    if not block.getInsts():
+        raise CannotRun(f"{def_path} holds no instances")
+    return database, block
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def bank_of(name):
+    """Bank number and half from an instance path such as g_bank[3].u_bank.u_sram.u_lo."""
+    name = name.replace("\\", "").rstrip()
+    numbers = re.findall(r"bank[\[_]?(\d+)", name)
+    half = name[-2:]
+    return (int(numbers[-1]), half) if numbers and half in HALVES else None
+
+
+def row_of(bank):
+    return "south" if bank < BANKS_PER_ROW else "north"
+
+
+# OUTLINE AND UTILIZATION
+def check_outline(report, block, values):
+    die = block.getDieArea()
+    width, height = microns(block, die.dx()), microns(block, die.dy())
+    ratio = width / height
+    text = f"die {width:.2f} x {height:.2f} um, width/height {ratio:.4f} (target {ASPECT} within {ASPECT_TOLERANCE:.0%})"
+    passed = abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE
+    if values.get("CORE_ASPECT_RATIO") and not values.get("DIE_AREA"):
+        setting = 1 / float(values["CORE_ASPECT_RATIO"])
+        passed &= abs(setting / ASPECT - 1) <= ASPECT_TOLERANCE
+        text += f"; CORE_ASPECT_RATIO gives width/height {setting:.4f}"
+    report.item("outline", passed, text)
+
+
+def check_utilization(report, block, values, stage):
+    core = block.getCoreArea()
+    core_area = microns(block, core.dx()) * microns(block, core.dy())
+    skipped = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
+    cells = macros = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        kind = master.getType()
+        if kind in skipped or kind.startswith("ENDCAP"):
+            continue
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        if master.isBlock():
+            macros += area
+        else:
+            cells += area
+    percent = 100 * (cells + macros) / core_area
+    text = (f"{percent:.1f}% at {stage}: standard cells {cells:.0f} um2 (taps, fill and decap left out) and macros "
+            f"{macros:.0f} um2 over the core's {core_area:.0f} um2 (target {UTILIZATION:g} within {UTILIZATION_TOLERANCE:g} points)")
+    passed = abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE
+    if values.get("CORE_UTILIZATION") and not values.get("DIE_AREA"):
+        passed &= abs(float(values["CORE_UTILIZATION"]) - UTILIZATION) <= UTILIZATION_TOLERANCE
+        text += f"; CORE_UTILIZATION = {values['CORE_UTILIZATION']}"
+    report.item("utilization", passed, text)
+
+
+# MACROS
+def find_banks(report, block):
+    banks, strays = {}, []
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        key = bank_of(inst.getName()) if inst.getMaster().getName() == MACRO else None
+        if key is None or key in banks or key[0] >= BANKS:
+            strays.append(f"{inst.getName()} ({inst.getMaster().getName()})")
+        else:
+            banks[key] = inst
+    wanted = {(bank, half) for bank in range(BANKS) for half in HALVES}
+    missing = sorted(f"bank {bank} {half}" for bank, half in wanted - banks.keys())
+    passed = not strays and not missing
+    text = f"{len(banks)} {MACRO} macros in {len({bank for bank, _ in banks})} banks"
+    if strays:
+        text += f"; not a bank half of {MACRO}: {', '.join(sorted(strays)[:4])}"
+    if missing:
+        text += f"; missing: {', '.join(missing[:4])}"
+    report.item("macros", passed, text)
+    return banks if passed else None
+
+
+def check_orientation(report, banks):
+    wrong = [f"{inst.getName()} is {inst.getOrient()}, wanted {ORIENTATION[row_of(bank)][half]}"
+             for (bank, half), inst in sorted(banks.items()) if inst.getOrient() != ORIENTATION[row_of(bank)][half] or not inst.isPlaced()]
+    wanted = "; ".join(f"{row} row hi {table['hi']} and lo {table['lo']}" for row, table in ORIENTATION.items())
+    report.item("macro_orientation", not wrong, "; ".join(wrong[:4]) or wanted)
+
+
+def check_macro_rows(report, block, banks):
+    problems, rows = [], {}
+    for name, numbers in (("south", range(BANKS_PER_ROW)), ("north", range(BANKS_PER_ROW, BANKS))):
+        members = [banks[bank, half] for bank in numbers for half in HALVES]
+        bottoms = {round(microns(block, inst.getBBox().yMin()), 3) for inst in members}
+        if len(bottoms) != 1:
+            problems.append(f"{name} row macros stand at y = {', '.join(map(str, sorted(bottoms)))}")
+        rows[name] = members
+
+        # West to east: hi, channel, lo, then the next pair back to back
+        for bank in numbers:
+            if banks[bank, "hi"].getBBox().xMax() > banks[bank, "lo"].getBBox().xMin():
+                problems.append(f"bank {bank}: hi is not west of lo")
+        members.sort(key=lambda inst: inst.getBBox().xMin())
+        for west, east in zip(members[1::2], members[2::2]):
+            gap = microns(block, east.getBBox().xMin() - west.getBBox().xMax())
+            if gap < 0 or gap > BACK_GAP_UM + 0.005:
+                problems.append(f"{west.getName()} and {east.getName()} stand {gap:.2f} um apart (0 to {BACK_GAP_UM:g})")
+
+    south_top = max(inst.getBBox().yMax() for inst in rows["south"])
+    north_bottom = min(inst.getBBox().yMin() for inst in rows["north"])
+    report.item("macro_rows", not problems, "; ".join(problems[:4]) or
+                f"banks 0 to {BANKS_PER_ROW - 1} south and {BANKS_PER_ROW} to {BANKS - 1} north, pairs back to back")
+
+    spine = microns(block, north_bottom - south_top)
+    report.item("spine", SPINE_UM[0] <= spine <= SPINE_UM[1], f"{spine:.2f} um between the macro rows ({SPINE_UM[0]:g} to {SPINE_UM[1]:g})")
+
+    widths = {bank: microns(block, banks[bank, "lo"].getBBox().xMin() - banks[bank, "hi"].getBBox().xMax()) for bank in range(BANKS)}
+    wrong = [f"bank {bank} {width:.2f} um" for bank, width in widths.items() if not CHANNEL_UM[0] <= width <= CHANNEL_UM[1]]
+    report.item("channels", not wrong, ("; ".join(wrong) or f"{min(widths.values()):.2f} to {max(widths.values()):.2f} um")
+                + f" ({CHANNEL_UM[0]:g} to {CHANNEL_UM[1]:g})")
+
+
+def check_halos(report, block, banks, values):
+    problems = []
+    limit = HALO_UM * block.getDbUnitsPerMicron()
+    for inst in banks.values():
+        halo = inst.getHalo()
+        if halo and max(halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()) > limit:
+            problems.append(f"{inst.getName()} has a halo above {HALO_UM:g} um")
+
+    # Rows in each channel must reach within a halo and a site of both macros
+    rows = [row.getBBox() for row in block.getRows()]
+    site = max((row.getSite().getWidth() for row in block.getRows()), default=0)
+    checked, caps = 0, set()
+    for bank in range(BANKS):
+        west, east = banks[bank, "hi"].getBBox(), banks[bank, "lo"].getBBox()
+        bottom, top = max(west.yMin(), east.yMin()), min(west.yMax(), east.yMax())
+        inside = [box for box in rows if box.yMin() >= bottom and box.yMax() <= top
+                  and box.xMax() > west.xMax() and box.xMin() < east.xMin()]
+        heights = {box.yMin() for box in inside}
+        wanted = (top - bottom) // max((box.dy() for box in rows), default=1) - 1
+        if len(heights) < wanted:
+            problems.append(f"bank {bank}: {len(heights)} rows in the channel, at least {wanted} expected")
+        for box in inside:
+            checked += 1
+            west_gap, east_gap = box.xMin() - west.xMax(), east.xMin() - box.xMax()
+            if max(west_gap, east_gap) > limit + site:
+                problems.append(f"bank {bank}: a row at y {microns(block, box.yMin()):.3f} keeps "
+                                f"{microns(block, west_gap):.3f} and {microns(block, east_gap):.3f} um from the macros")
+                break
+
+        # A partial blockage only caps the density, so it keeps nothing out
+        for blockage in block.getBlockages():
+            area = blockage.getBBox()
+            overlap = min(area.xMax(), east.xMin()) - max(area.xMin(), west.xMax())
+            if overlap <= 0 or area.yMin() >= top or area.yMax() <= bottom:
+                continue
+            if 0 < blockage.getMaxDensity() < 100 and not blockage.isSoft():
+                caps.add(f"{blockage.getMaxDensity():g}%")
+            elif overlap > limit:
+                kind = "soft" if blockage.isSoft() else "hard"
+                problems.append(f"bank {bank}: a {kind} placement blockage covers {microns(block, overlap):.2f} um of the channel")
+
+    text = "; ".join(problems[:4]) or f"halos and row keep-outs in the channels at most {HALO_UM:g} um ({checked} row segments)"
+    if caps:
+        text += f"; channel density capped at {', '.join(sorted(caps))} by partial blockages"
+    settings_text = ", ".join(f"{name} = {values[name]}" for name in ("MACRO_ROWS_HALO_X", "MACRO_PLACE_HALO") if values.get(name))
+    report.item("halos", not problems, text + (f"; the DEF decides, the settings give {settings_text}" if settings_text else ""))
+
+
+# PINS AND LAYERS
+def side_of(block, box):
+    die = block.getDieArea()
+    x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+    distances = {"west": x - die.xMin(), "east": die.xMax() - x, "south": y - die.yMin(), "north": die.yMax() - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(report, block):
+    wrong, unplaced, unknown, count = [], [], [], 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        wanted = next((side for pattern, side in PIN_SIDES if re.match(pattern, name)), None)
+        if wanted is None:
+            unknown.append(name)
+            continue
+        pins = bterm.getBPins()
+        if not pins or not any(pin.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER") for pin in pins):
+            unplaced.append(name)
+            continue
+        count += 1
+        side = side_of(block, bterm.getBBox())
+        if side != wanted:
+            wrong.append(f"{name} on the {side} edge (wanted {wanted})")
+    problems = wrong[:4] + [f"unplaced: {', '.join(unplaced[:4])}"] * bool(unplaced) + [f"no side assigned: {', '.join(unknown[:4])}"] * bool(unknown)
+    report.item("pin_sides", not problems and count > 0, "; ".join(problems) or f"{count} signal pins on their edges")
+
+
+def check_layers(report, block, values):
+    tech = block.getDb().getTech()
+    top = tech.findLayer(TOP_LAYER)
+    setting = values.get("MAX_ROUTING_LAYER")
+    problems = [] if setting == TOP_LAYER else [f"MAX_ROUTING_LAYER is {setting or 'unset'}"]
+    high = set()
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None and layer.getRoutingLevel() > top.getRoutingLevel():
+                    high.add(f"{bterm.getName()} on {layer.getName()}")
+    if high:
+        problems.append(f"signal pins above {TOP_LAYER}: {', '.join(sorted(high)[:4])}")
+    report.item("routing_layers", not problems, "; ".join(problems) or f"MAX_ROUTING_LAYER = {TOP_LAYER}, no signal pin above it")
+
+
+# SCAN CHAINS
+def is_scan_flop(master):
+    names = {term.getName() for term in master.getMTerms()}
+    return {"SI", "SE"} <= names and master.isSequential()
+
+
+def is_repeater(master):
+    return re.match(r"(BUF|INV|HB)", master.getName()) is not None
+
+
+def output_net(inst):
+    nets = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+    return nets[0] if len(nets) == 1 else None
+
+
+def scan_loads(net):
+    """Scan inputs and output ports that the net reaches through buffers and inverters."""
+    flops, ports, seen, stack = [], [], set(), [net]
+    while stack:
+        current = stack.pop()
+        if current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if is_scan_flop(inst.getMaster()) and iterm.getMTerm().getName() == "SI":
+                flops.append(inst)
+            elif is_repeater(inst.getMaster()) and output_net(inst):
+                stack.append(output_net(inst))
+    return flops, ports
+
+
+def clock_root(inst):
+    """The port that clocks a register, back through buffers, inverters and clock gates."""
+    iterm = next((iterm for iterm in inst.getITerms() if iterm.isClocked()), None)
+    net = iterm.getNet() if iterm else None
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None
+        source = driver.getInst()
+        clock_in = next((iterm for iterm in source.getITerms() if iterm.isInputSignal() and
+                         (iterm.getMTerm().getName() in ("A", "CLK") or iterm.isClocked())), None)
+        if not (is_repeater(source.getMaster()) or source.getMaster().getName().startswith("ICG")) or clock_in is None:
+            return None
+        net = clock_in.getNet()
+    return None
+
+
+def check_chains(report, block):
+    flops = [inst for inst in block.getInsts() if is_scan_flop(inst.getMaster())]
+    heads = {}
+    for index in range(CHAINS):
+        bterm = block.findBTerm(f"scan_in[{index}]")
+        if bterm is None or block.findBTerm(f"scan_out[{index}]") is None:
+            report.item("scan_chains", False, f"scan_in[{index}] or scan_out[{index}] is not a port")
+            return
+        heads[index] = bterm.getNet()
+
+    stitched = {index: net for index, net in heads.items() if net is not None and scan_loads(net)[0]}
+    if not stitched:
+        report.item("scan_chains", False, f"not stitched: no scan input reaches a scan flop ({len(flops)} scan flops)", "not_stitched")
+        return
+
+    problems, lengths, on_chain = [], {}, set()
+    for index in range(CHAINS):
+        net, length, clocks = heads[index], 0, set()
+        while True:
+            if net is None:
+                problems.append(f"chain {index} stops after {length} flops")
+                break
+            next_flops, ports = scan_loads(net)
+            outputs = [port for port in ports if port.startswith("scan_out")]
+            if len(next_flops) == 1 and not outputs:
+                flop = next_flops[0]
+                if flop.getName() in on_chain:
+                    problems.append(f"chain {index} meets {flop.getName()} a second time")
+                    break
+                on_chain.add(flop.getName())
+                clocks.add(clock_root(flop))
+                length += 1
+                net = output_net(flop)
+            elif not next_flops and outputs == [f"scan_out[{index}]"]:
+                lengths[index] = length
+                break
+            else:
+                problems.append(f"chain {index} after {length} flops reaches {len(next_flops)} scan inputs and {outputs or 'no scan output'}")
+                break
+        wanted = "ring_clk" if index == RING_CHAIN else "clk"
+        if index in lengths and clocks != {wanted}:
+            problems.append(f"chain {index} is clocked by {', '.join(sorted(map(str, clocks)))} (wanted {wanted})")
+    if len(on_chain) != len(flops):
+        problems.append(f"{len(flops) - len(on_chain)} of {len(flops)} scan flops are on no chain")
+    text = "; ".join(problems[:4]) or f"{CHAINS} chains, lengths {', '.join(str(lengths[index]) for index in range(CHAINS))}"
+    report.item("scan_chains", not problems and len(lengths) == CHAINS, text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_path", type=Path, required=True, help="placed DEF")
+    parser.add_argument("--floorplan-def", type=Path, help="DEF after the floorplan, for the utilization (default: --def)")
+    parser.add_argument("--config", type=Path, default=Path("flow/config.mk"), help="the flow's settings")
+    parser.add_argument("--lef", type=Path, action="append", help="LEF files, technology first (default: the settings' own)")
+    parser.add_argument("--expect", action="append", default=[], choices=["not_stitched"], help="a failure that this stage expects")
+    arguments = parser.parse_args()
+
+    report = Report(arguments.expect)
+    try:
+        values = settings(arguments.config)
+        lefs = arguments.lef or lef_files(values)
+        _, block = load(lefs, arguments.def_path)
+        check_outline(report, block, values)
+        if arguments.floorplan_def:
+            _, floorplan = load(lefs, arguments.floorplan_def)
+            check_utilization(report, floorplan, values, f"the floorplan ({arguments.floorplan_def.name})")
+        else:
+            check_utilization(report, block, values, arguments.def_path.name)
+        banks = find_banks(report, block)
+        if banks:
+            check_orientation(report, banks)
+            check_macro_rows(report, block, banks)
+            check_halos(report, block, banks, values)
+        check_pins(report, block)
+        check_layers(report, block, values)
+        check_chains(report, block)
+    except CannotRun as error:
+        print(f"check_floorplan: cannot run: {error}")
+        return 2
+    return report.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,46 @@
+#!/bin/sh
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+failures=0
+
+openroad -python -no_splash -exit "$here/make_def.py" "$scratch" >"$scratch/make.log" 2>&1 || {
+    cat "$scratch/make.log"
+    exit 2
+}
+
+# CASE NAME, EXIT STATUS, FAILING ITEMS, EXTRA OPTIONS
+expect() {
+    name=$1 wanted=$2 items=$3
+    shift 3
+    python3 "$root/scripts/check_floorplan.py" --def "$scratch/$name.def" --config "$here/config.mk" "$@" >"$scratch/log" 2>&1
+    status=$?
+    failed=$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' "$scratch/log" | sort | tr '\n' ' ' | sed 's/ $//')
+    if [ "$status" -ne "$wanted" ] || [ "$failed" != "$items" ]; then
+        echo "FAIL: $name: exit $status with items '$failed', expected exit $wanted with '$items'"
+        grep -v '^\[INFO' "$scratch/log" | sed 's/^/    /'
+        failures=$((failures + 1))
+    else
+        echo "ok: $name: exit $status ${items:+($items)}"
+    fi
+}
+
+expect good 0 ""
+expect unstitched 1 "scan_chains"
+expect unstitched 0 "" --expect not_stitched
+expect good 1 "expect" --expect not_stitched
+expect bad_orientation 1 "macro_orientation"
+expect bad_pins 1 "pin_sides routing_layers"
+expect bad_channel 1 "channels macro_rows"
+expect bad_halo 1 "halos"
+expect bad_chain 1 "scan_chains"
+expect missing 2 ""
+
+if [ "$failures" -ne 0 ]; then
+    echo "check_floorplan tests: $failures failed"
+    exit 1
+fi
+echo "check_floorplan tests: all passed"

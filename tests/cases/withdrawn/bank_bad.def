@@ -1,0 +1,13 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN bank ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 60000 50000 ) ;
+COMPONENTS 3 ;
+    - u_lo fakeram_256x64 + PLACED ( 2000 2000 ) N ;
+    - u_old fakeram_256x128
+      + PLACED ( 30000 2000 ) N ;
+    - u_buffer BUFx2_ASAP7_75t_L + PLACED ( 20000 48000 ) N ;
+END COMPONENTS
+END DESIGN
