@@ -50,13 +50,14 @@ foreach inst [$block getInsts] {
         lappend faults "$name is off the site grid"
     }
     set pin_box [lindex [[lindex [[lindex [$master getMTerms] 0] getMPins] 0] getGeometry] 0]
-    if {[[$pin_box getTechLayer] getName] eq "M4" && ([$box yMin] + ([$pin_box yMin] + [$pin_box yMax]) / 2 - $m4_origin) % $m4_pitch} {
+    set placed_pin [[lindex [$inst getITerms] 0] getBBox]
+    if {[[$pin_box getTechLayer] getName] eq "M4" && (([$placed_pin yMin] + [$placed_pin yMax]) / 2 - $m4_origin) % $m4_pitch} {
         lappend faults "$name has its pins off the M4 tracks"
     }
     if {[$master getName] eq $::bank_macro_master} {
         if {![regexp $::bank_macro_pattern $name -> bank half]} {
             lappend faults "$name names no bank and half"
-        } elseif {[$inst getOrient] ne [dict get {hi MY lo R0} $half]} {
+        } elseif {[$inst getOrient] ne [dict get [expr {$bank < 4 ? {hi MY lo R0} : {hi R180 lo MX}}] $half]} {
             lappend faults "$name is turned [$inst getOrient]"
         }
     }

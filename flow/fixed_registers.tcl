@@ -123,7 +123,7 @@ set read_count 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::bank_macro_master} continue
     set macro_box [$inst getBBox]
-    set pins_east [expr {[$inst getOrient] eq "MY"}]
+    set pins_east [expr {[$inst getOrient] in {MY R180}}]
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         set flops [registers_on [$iterm getNet]]

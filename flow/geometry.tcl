@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] names.tcl]
 
-# First row boundary from target, going up (1) or down (-1), at which the macro's
-# first pin lies on an M4 track. Reads the caller's grid variables.
-proc snap_to_tracks {target direction} {
-    upvar row_height row_height rows_from rows_from m4_origin m4_origin m4_pitch m4_pitch pin_center pin_center
+# First row boundary from target, going up (1) or down (-1), at which a macro pin
+# pin_center above the macro's lower edge lies on an M4 track. Reads the caller's grid variables.
+proc snap_to_tracks {target direction pin_center} {
+    upvar row_height row_height rows_from rows_from m4_origin m4_origin m4_pitch m4_pitch
     set y [expr {$rows_from + int(round(($target - $rows_from) / double($row_height))) * $row_height}]
     for {set step 0} {$step < 400} {incr step} {
         if {($y + $pin_center - $m4_origin) % $m4_pitch == 0} { return $y }
@@ -64,12 +64,15 @@ proc floorplan_geometry {} {
     set pin_box [lindex [[lindex [[$master findMTerm "rd_out\[0\]"] getMPins] 0] getGeometry] 0]
     set pin_center [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set rows_from [$core yMin]
-    set south_y [snap_to_tracks [expr {int(($core_lly + $strip) * $dbu)}] 1]
-    set north_y [snap_to_tracks [expr {int(($core_ury - $strip - $macro_height) * $dbu)}] -1]
+    # The north row is flipped (MX, R180), so its pins lie at the mirrored height.
+    set south_y [snap_to_tracks [expr {int(($core_lly + $strip) * $dbu)}] 1 $pin_center]
+    set north_y [snap_to_tracks [expr {int(($core_ury - $strip - $macro_height) * $dbu)}] -1 \
+        [expr {[$master getHeight] - $pin_center}]]
 
     # BANK POSITIONS
     # Bank b is column b % 4 of the south row (0 to 3) or the north row (4 to 7), west to east.
-    # Macro hi is mirrored with its pins east, macro lo is not turned and has its pins west.
+    # Macro hi has its pins east and macro lo its pins west. The address, enable and clock pins
+    # sit at the top of the pin column in R0, so the north row is flipped to face them to the spine.
     set bank_width [expr {2 * $macro_width + $channel}]
     set banks {}
     for {set bank 0} {$bank < 2 * $banks_per_row} {incr bank} {
@@ -78,7 +81,11 @@ proc floorplan_geometry {} {
         set x [expr {$core_llx + $end_margin + $column * ($bank_width + $back_gap)}]
         set x_hi [expr {[$core xMin] + int(round(($x - $core_llx) * $dbu / $site_width)) * $site_width}]
         set x_lo [expr {[$core xMin] + int(round(($x + $macro_width + $channel - $core_llx) * $dbu / $site_width)) * $site_width}]
-        dict set banks $bank [list hi [list $x_hi $y MY] lo [list $x_lo $y R0]]
+        if {$bank < $banks_per_row} {
+            dict set banks $bank [list hi [list $x_hi $y MY] lo [list $x_lo $y R0]]
+        } else {
+            dict set banks $bank [list hi [list $x_hi $y R180] lo [list $x_lo $y MX]]
+        }
     }
 
     set spine_lly [expr {($south_y + [$master getHeight]) / double($dbu)}]
