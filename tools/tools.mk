@@ -29,6 +29,11 @@ define synthesis_figures
 endef
 
 # LAYOUT
+# Hold repair pads only the ends that miss the margin. By default the router also pads
+# ends that meet it narrowly: with a 5 ps margin that took 3,612 hold cells for a final
+# fast-corner hold slack of 8.1 ps, where a 10 ps margin without it took 2,271 for 8.2 ps.
+HOLD_REPAIR_ARGS := -hold_missed_only
+
 # The stock flow with the router as OPENROAD_EXE. -o keeps make from rebuilding the
 # netlist, which synthesis has already put in place.
 # Folders of one run of the stock flow: $(1) is the variant (base, ci) and $(2) its folder.
@@ -38,7 +43,7 @@ define run_orfs
 	    RESULTS_DIR=$(ROOT)/$(2)/results LOG_DIR=$(ROOT)/$(2)/logs \
 	    REPORTS_DIR=$(ROOT)/$(2)/reports OBJECTS_DIR=$(ROOT)/$(2)/objects \
 	    PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) SDC_FILE=$(ROOT)/$(FLOW_SDC) \
-	    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	    TRE_FLOW_SDC=$(ROOT)/$(FLOW_SDC) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	    -o $(ROOT)/$(2)/results/1_2_yosys.v -o $(ROOT)/$(2)/results/1_2_yosys.sdc
 endef
 
@@ -58,4 +63,10 @@ endef
 # CI checks of a placed database: $(1) database, $(2) report file
 define check_placed_design
 	$(ROOT)/tools/check_placed.sh $(1) $(FLOW_SDC) $(2) $(SYNTH_LIBS) $(MACRO_LIBS)
+endef
+
+# Overflow of the global route, appended to the stage summary; fails where an edge has
+# no track left: $(1) global-route log, $(2) summary
+define check_overflow
+	$(ROOT)/tools/grt_overflow.sh $(1) $(2)
 endef
