@@ -13,7 +13,7 @@ BASE := $(FLOW_BUILD)/results
 CI   := $(FLOW_BUILD)/ci/results
 
 .DEFAULT_GOAL := place
-.PHONY: platform synth floorplan place cts route final picture ci-place clean-flow FORCE
+.PHONY: platform synth floorplan place cts grt route final gds picture reports ci-place clean-flow FORCE
 FORCE:
 
 # CONTENT STAMPS
@@ -34,7 +34,13 @@ RTL_FILES = $(call json_list,files) $(foreach dir,$(call json_list,inc),$(wildca
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/names.tcl flow/geometry.tcl flow/pins.tcl flow/scan_swap.tcl \
                      flow/macros.tcl flow/taps.tcl flow/fixed_registers.tcl flow/pdn.tcl flow/write_def.tcl
-PLACE_SCRIPTS     := flow/config.mk flow/release_channels.tcl flow/place_report.tcl flow/write_def.tcl
+PLACE_SCRIPTS     := flow/config.mk flow/names.tcl flow/bar_delay_cells.tcl flow/scan_stitch.tcl flow/release_channels.tcl flow/place_report.tcl \
+                     flow/stage_report.tcl flow/write_def.tcl
+CTS_SCRIPTS       := flow/config.mk flow/names.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl \
+                     flow/hold_options.tcl flow/clock_report.tcl flow/stage_report.tcl flow/write_def.tcl
+ROUTE_SCRIPTS     := flow/config.mk flow/write_def.tcl flow/hold_options.tcl flow/route_report.tcl flow/stage_report.tcl
+FINAL_SCRIPTS     := flow/config.mk flow/final_prepare.tcl flow/final_report.tcl flow/clock_report.tcl \
+                     flow/stage_report.tcl flow/write_def.tcl
 
 # PLATFORM
 # The setup script checks its own digest and returns at once when the copy is current.
@@ -87,20 +93,96 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum
 	$(call run_orfs,base,$(FLOW_BUILD)) $(ROOT)/$(BASE)/3_place.odb $(ROOT)/$(BASE)/3_place.sdc
 	$(call write_defs,$(BASE)/3_3_place_gp.odb $(BASE)/3_4_place_resized.odb $(BASE)/3_place.odb)
 	scripts/slvt_share $(BASE)/3_place.def | tee $(FLOW_BUILD)/reports/3_slvt_share.txt
-	@cat $(FLOW_BUILD)/reports/3_place_timing.txt
+	@cat $(FLOW_BUILD)/reports/scan_chains.txt
+	@cat $(FLOW_BUILD)/reports/3_place_summary.txt
 	@touch $@
 
-# LATER STAGES
-# Clock tree, routing and the final views follow the same pattern of stamps.
-cts route final:
-	@echo "$@: not in the flow yet"; exit 1
+# CLOCK TREE
+# Tree, scan order by clock leaf, constraints read again, setup and hold repair
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.sum: $(STAMPS)/place.done FORCE
+	$(call digest,cts,$(BASE)/3_place.odb $(BASE)/3_place.sdc $(SDC_FILES) $(CTS_SCRIPTS) tools/tools.mk)
 
-# PICTURE
-picture: $(FLOW_BUILD)/tre_place.png
-$(FLOW_BUILD)/tre_place.png: $(STAMPS)/place.done flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_COPY=$(ROOT)/$(PLATFORM_COPY) DEF_FILE=$(ROOT)/$(BASE)/3_place.def IMAGE_FILE=$(ROOT)/$@ \
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum
+	rm -f $(BASE)/4_*
+	$(call run_orfs,base,$(FLOW_BUILD)) $(ROOT)/$(BASE)/4_cts.odb $(ROOT)/$(BASE)/4_cts.sdc
+	$(call write_defs,$(BASE)/4_cts.odb)
+	@cat $(FLOW_BUILD)/reports/4_cts_clock.txt $(FLOW_BUILD)/reports/4_cts_summary.txt
+	@touch $@
+
+# GLOBAL ROUTE
+# Global route with repair on its parasitics. It stops on overflow, so that the
+# congestion is read before detailed routing starts.
+grt: $(STAMPS)/grt.done
+$(STAMPS)/grt.sum: $(STAMPS)/cts.done FORCE
+	$(call digest,grt,$(BASE)/4_cts.odb $(BASE)/4_cts.sdc $(ROUTE_SCRIPTS) tools/tools.mk tools/grt_overflow.sh)
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.sum
+	rm -f $(BASE)/5_* $(BASE)/route.guide
+	$(call run_orfs,base,$(FLOW_BUILD)) $(ROOT)/$(BASE)/5_1_grt.odb
+	$(call write_defs,$(BASE)/5_1_grt.odb)
+	@cat $(FLOW_BUILD)/reports/5_1_grt_summary.txt
+	$(call check_overflow,$(FLOW_BUILD)/logs/5_1_grt.log,$(FLOW_BUILD)/reports/5_1_grt_summary.txt)
+	@touch $@
+
+# DETAILED ROUTE AND FILL
+route: $(STAMPS)/route.done
+$(STAMPS)/route.sum: $(STAMPS)/grt.done FORCE
+	$(call digest,route,$(BASE)/5_1_grt.odb $(ROUTE_SCRIPTS) tools/tools.mk)
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum
+	rm -f $(BASE)/5_2_* $(BASE)/5_3_* $(BASE)/5_route.*
+	$(call run_orfs,base,$(FLOW_BUILD)) $(ROOT)/$(BASE)/5_route.odb $(ROOT)/$(BASE)/5_route.sdc
+	$(call write_defs,$(BASE)/5_route.odb)
+	@echo "route: $$(grep -c 'violation type' $(FLOW_BUILD)/reports/5_route_drc.rpt) markers left, see $(FLOW_BUILD)/reports/5_route_drc.rpt"
+	@touch $@
+
+# FINAL VIEWS
+# Database, DEF, netlist and parasitics of the routed block, with the last timing and
+# drop figures. The stock final report writes the DEF, since signoff reads DEF.
+final: $(STAMPS)/final.done
+$(STAMPS)/final.sum: $(STAMPS)/route.done FORCE
+	$(call digest,final,$(BASE)/5_route.odb $(BASE)/5_route.sdc $(FINAL_SCRIPTS) tools/tools.mk)
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum
+	rm -f $(BASE)/6_*
+	$(call run_orfs,base,$(FLOW_BUILD)) $(ROOT)/$(BASE)/6_final.def $(ROOT)/$(BASE)/6_final.v $(ROOT)/$(BASE)/6_final.sdc
+	@cat $(FLOW_BUILD)/reports/6_final_clock.txt $(FLOW_BUILD)/reports/6_final_summary.txt
+	scripts/slvt_share $(BASE)/6_final.def | tee $(FLOW_BUILD)/reports/6_slvt_share.txt
+	@touch $@
+
+# GDS
+# Streamed with the run-time platform. Each SRAM stays an empty cell, since fakeram
+# has no layout.
+gds: $(STAMPS)/gds.done
+$(STAMPS)/gds.done: $(STAMPS)/final.done
+	rm -f $(BASE)/6_final.gds $(BASE)/6_1_merged.gds
+	$(call run_orfs,base,$(FLOW_BUILD)) $(ROOT)/$(BASE)/6_final.gds
+	@ls -l $(BASE)/6_final.gds
+	@touch $@
+
+# PICTURE AND REPORTS
+# The final layout at 0.45 um a pixel stays under 200 kB. Excerpts of the final reports
+# go beside it in runs/.
+picture: runs/tre_layout.png
+runs/tre_layout.png: $(STAMPS)/final.done flow/picture.tcl
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PLATFORM_COPY=$(ROOT)/$(PLATFORM_COPY) DEF_FILE=$(ROOT)/$(BASE)/6_final.def \
+	    IMAGE_FILE=$(ROOT)/$@ IMAGE_RESOLUTION=0.45 \
 	    openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 204800 || { echo "picture: $@ is over 200 kB"; exit 1; }
 	@echo "picture: $@"
+
+reports: runs/tre_final_reports.txt
+runs/tre_final_reports.txt: $(STAMPS)/final.done
+	@mkdir -p runs
+	@{ cat $(FLOW_BUILD)/reports/6_final_summary.txt; echo; \
+	   cat $(FLOW_BUILD)/reports/6_final_clock.txt; echo; \
+	   cat $(FLOW_BUILD)/reports/scan_chains.txt; echo; \
+	   cat $(FLOW_BUILD)/reports/6_slvt_share.txt; echo; \
+	   cat $(FLOW_BUILD)/reports/6_final_area.rpt; echo; \
+	   cat $(FLOW_BUILD)/reports/6_final_paths.rpt; } > $@
+	@echo "reports: $@"
 
 # CI FLOW
 # Global placement on a copy of the floorplan, then the checks that CI fails on.

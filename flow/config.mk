@@ -20,7 +20,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform assigns this list unconditionally, so it is overridden here.
 # DFFHQx4 and DFFLQx4 have no scan twin, and FAx1 is too weak behind the SRAM.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* FAx1_ASAP7*
+# The weak xp cells stay barred by their initials, all but the HB delay cells, which
+# give hold repair three to four times a BUFx2's delay in one cell. Placement bars them
+# by its own hooks.
+WEAK_CELLS = $(foreach initial,A F HA I M N O X,$(initial)*xp*_ASAP7*)
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_CELLS) SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* FAx1_ASAP7*
 
 # FLOORPLAN
 # Outline from the synthesized area until RTL freeze: 52% of cells and macros, width 1.4 times height.
@@ -44,5 +48,40 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.55
 export SKIP_REPORT_METRICS    = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/bar_delay_cells.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/bar_delay_cells.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/release_channels.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
+
+# CLOCK TREE
+# Skew is bounded so that the tree is balanced rather than skewed for timing: port
+# registers must stay within 30 ps of the mean arrival. Times are in ps.
+# SLVT buffers cut the insertion delay from about 380 ps (RVT) to 270 ps at the slow
+# corner. The 5% derates act on the whole latency at input ports, whose hold is timed
+# against the mean arrival without common-path credit, so every 100 ps of latency costs
+# 10 ps of hold padding on over a thousand inputs.
+CLOCK_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_prepare.tcl
+export CTS_ARGS     = -max_skew 20 -max_slew 60 -no_inverters -buf_list "$(CLOCK_BUFFERS)"
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# REPAIR AFTER THE TREE
+# The flow's own repair runs before the port delays follow the tree, so it is skipped and
+# cts_repair.tcl repairs after reading the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TRE_FLOW_SDC          ?= $(REPO_DIR)/constraints/tre_flow.sdc
+export SETUP_SLACK_MARGIN     = 10
+# Detailed routing and extraction took up to 3.5 ps of hold slack after global route.
+export HOLD_SLACK_MARGIN      = 10
+
+# ROUTING
+# The flow repairs again on global routes, with the same hold options as after the tree.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/hold_options.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+
+# FINAL
+# Fill cells in every row. The SRAM views have no layout, so the GDS merge allows them empty.
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export GDS_ALLOW_EMPTY       = fakeram.*

@@ -7,17 +7,26 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Signals stay on M1 to M7. M9 straps run north-south and are the block's supply pins,
-# and narrow via stacks drop from every M9 strap to the M2 rails over the cell rows.
-# Widths and pitches are derived in power_grid.rst.
+# Signals stay on M1 to M7. M9 straps run north-south and are the block's supply pins.
+# M8 straps run east-west over the whole core and tie the M9 straps into a mesh. Narrow
+# M7 stripes cross the rails every 5.04 um for each net, and the stacks from the M2
+# rails end on them. The stacks then never pass M8, whose straps cover rails of both
+# nets. Stacks from the rails up to M9 through M8 were cut wherever an M8 strap of the
+# other net lay over a rail (PDN-0179). M8 straps stay under 0.5 um wide, since wider
+# ones need 0.5 to 1.0 um to the SRAM grid's straps. Widths and pitches are derived in
+# power_grid.rst.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.16 -pitch 5.04 -spacing 2.36 -offset 2.94
+add_pdn_stripe -grid core -layer M8 -width 0.48 -pitch 5.4 -spacing 2.22 -offset 2.2
 add_pdn_stripe -grid core -layer M9 -width 1.0 -pitch 10.08 -spacing 4.04 -offset 2.52
 add_pdn_connect -grid core -layers {M1 M2}
-# Two columns of cuts keep each stack about 0.1 um wide on the signal layers.
-# The cut pitch above M6 keeps pdngen's arrays within the deck's via spacing.
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7} -ongrid {M3 M5 M7} -cut_pitch {0.34 0.1}
+# One column of cuts keeps each stack about 0.1 um wide on the signal layers.
+add_pdn_connect -grid core -layers {M2 M7} -max_columns 1 -min_width_layers {M3 M4 M5 M6} -ongrid {M3 M5} -cut_pitch {0.34 0.1}
+# Cut pitches above M6 keep pdngen's arrays within the deck's via spacing.
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
 # Over each SRAM, M8 straps tie the M9 straps together east-west, and stacks drop from

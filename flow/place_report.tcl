@@ -23,3 +23,6 @@ puts $summary "  setup TNS  [format %.1f $total] ps"
 puts $summary "  failing endpoints (first 200 listed) $failing"
 puts $summary "  instances  [llength [[ord::get_db_block] getInsts]]"
 close $summary
+
+set ::stage_report_name 3_place
+source [file join [file dirname [info script]] stage_report.tcl]

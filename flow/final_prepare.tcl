@@ -1,0 +1,5 @@
+# UPPER LAYER RESISTANCE
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the final
+# report (PSM-0021). Values are the extraction rules' for the layers' straps.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
