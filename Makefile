@@ -7,6 +7,7 @@ DESIGN_JSON ?= design.json
 FLOW_SDC    ?= constraints/tre_flow.sdc
 
 include tools/tools.mk
+include model/murphi/model.mk
 
 # Results of the main run and of the CI run
 BASE := $(FLOW_BUILD)/results
