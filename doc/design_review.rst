@@ -213,6 +213,16 @@ or a limit fails, and low where only a check is weakened.
      - A fetch with an empty read buffer and no read outstanding answers
        error, and the master repeats the read request.
      - ``reset_ring``, ``ring``
+   * - M1
+     - Found by the protocol model. A bank added to an inactive descriptor
+       takes a double write, and a descriptor write then removes it. The
+       double write waits on a table looked up in every cycle, so the clear
+       of the released bank waits too, and the bank can never be named again.
+     - medium
+     - At the release edge the released bank is taken out of the targets of
+       every issue-window entry that names it.
+     - Message model (progress check fails with the fix switched off);
+       ``handover`` (bank removed while its double write waits)
 
 The budget reading of the plan's review also recomputed and found sound: the
 stage timing at SS (worst about 670 ps, the result merge), the outline (about

@@ -349,6 +349,9 @@ cycle t reads its banks in the slot of cycle t+3. Then:
 - There is no latest write time. A table that is looked up in every cycle
   holds its updates until the key generator leaves a cycle free (see Key
   generator obligation).
+- During the drain before a flip, a double write of the table is written to
+  the inactive bank only. A lookup returns it from the first lookup
+  presented in the flip cycle F or later, and never before.
 
 While a flip of the table is being prepared (see the plan, section Migration
 engine), an update of that table is held before the issue window for at

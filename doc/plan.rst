@@ -276,6 +276,12 @@ Clears start in two cases:
   the bank (S4). The lookup condition always holds from E+4 on, because the
   last lookup that used the old map had its L1 cycle in E. When no update
   targets the bank, its first clear write is in cycle E+4, E+5 or E+6.
+- At the release edge, a released bank is taken out of the targets of every
+  entry of the issue window that names it. Only a double write can name it
+  (the bank was the inactive target), and its other target, the active
+  bank, keeps the write. Without this, a double write that waits on a table
+  looked up in every cycle would hold the clear of a bank that the table no
+  longer names, and the bank could not be named again.
 
 A descriptor write or command may name only a clean bank that no table
 owns. Without the clear, a bank handed to another table would return the old
@@ -1139,6 +1145,8 @@ Notes for the units:
 Verification plan
 =================
 
+The migration protocol was model-checked before its RTL was written (see
+Protocol models), and each counterexample there is a testbench case.
 The reference model and the self-checking testbench are written from this
 plan and the interface note, by someone other than the RTL's author. The
 testbench drives only the pins and the macro model's error-injection
