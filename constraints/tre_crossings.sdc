@@ -15,7 +15,10 @@ set_max_delay 1000 -ignore_clock_latency -from $core_side -to [get_clocks ring_c
 set_false_path -hold -from $core_side -to [get_clocks ring_clk]
 
 # RESETS
-# Each reset pin is sampled only by the two-flop tre_reset_sync of its domain, so it is bounded rather than timed
+# Each reset pin is sampled only by the two-flop tre_reset_sync of its domain, so it is bounded rather than timed.
+# The input delays only mark the first synchronizer stages as constrained endpoints; the bound below replaces them.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [get_cells *reset_sync*]
 # No hold check on an asynchronous input
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
