@@ -199,3 +199,25 @@ ci-place: $(STAMPS)/floorplan.done
 
 clean-flow:
 	rm -rf $(FLOW_BUILD) build/platform
+
+# EQUIVALENCE
+# Each netlist is proved against the RTL that synthesis read, so the layout has to come
+# from the current synthesis. EQUIV_EDIT names a command that edits the netlist copy
+# before the proof (tests/cases/equiv).
+.PHONY: equiv equiv-final
+equiv: $(STAMPS)/synth.done
+	@cmp -s $(CI)/1_2_yosys.v $(SYNTH_OUT)/$(SYNTH_TOP).v \
+	    || { echo "equiv: $(CI) is missing or was placed from an older synthesis, run make ci-place"; exit 1; }
+	@$(call run_equiv,ci$(if $(EQUIV_EDIT),_edited),$(CI)/3_3_place_gp.odb)
+
+equiv-final: $(STAMPS)/final.done
+	@cmp -s $(BASE)/1_2_yosys.v $(SYNTH_OUT)/$(SYNTH_TOP).v \
+	    || { echo "equiv-final: $(BASE) comes from an older synthesis"; exit 1; }
+	@$(call run_equiv,final,$(BASE)/6_final.v)
+
+# CONTINUOUS INTEGRATION
+# Bench and mutants, the own checks on bad inputs, the flow through global placement with its
+# checks, equivalence of the placed netlist and the early sign-off on the placed DEF.
+.PHONY: test
+test:
+	scripts/run_ci.sh
