@@ -70,3 +70,17 @@ endef
 define check_overflow
 	$(ROOT)/tools/grt_overflow.sh $(1) $(2)
 endef
+
+# EQUIVALENCE
+# Proof of a layout netlist against the RTL, guided by the synthesis stages: $(1) run
+# name, $(2) netlist or database. Both the placed CI netlist (35,000 cells) and the final
+# one (37,000) took 7 s, so the budget leaves room for a design that is far harder to
+# prove and still ends the CI run within five minutes.
+EQUIV_THREADS  := 4
+EQUIV_BUDGET_S ?= 300
+
+define run_equiv
+	EQUIV_TOP=$(SYNTH_TOP) EQUIV_STAGES=$(SYNTH_OUT)/stages EQUIV_SOURCES="$(RTL_FILES)" \
+	    EQUIV_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) \
+	    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_EDIT="$(EQUIV_EDIT)" $(ROOT)/tools/equiv.sh $(1) $(2)
+endef
