@@ -31,13 +31,13 @@ step bench signoff run signoff/tre.toml --only lock,design,bench,mutants
 # OWN CHECKS ON BAD INPUTS
 step withdrawn_cases sh tests/cases/withdrawn/run.sh
 step floorplan_cases sh tests/cases/floorplan/run.sh
-step equiv_cases sh tests/cases/equiv/run.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make ci-place
 step floorplan python3 scripts/check_floorplan.py --def build/flow/tre_global_place.def
 step withdrawn python3 scripts/check_withdrawn.py build/flow/results/1_synth.v build/flow/tre_global_place.def
 step equiv make equiv
+step equiv_cases sh tests/cases/equiv/run.sh
 step early signoff run signoff/tre.toml --early build/flow/tre_global_place.def
 
 echo "ci: ${failed_steps[*]:-nothing} failed"
