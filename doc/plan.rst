@@ -522,6 +522,22 @@ Outline
   1 um on each side for the pins, 216.0 by 155.09 um.
 - Macros take 34% of the core.
 
+The first full-size synthesis (runs record, First synthesis and bank count)
+gave 30,254 cells, 16 of them macros, with 7,435 registers and 15,629 um^2
+of cells and macros together. The flow sizes the outline from that area
+until RTL freeze, which gave a core of 206.6 by 147.4 um.
+
+Bank count
+----------
+
+``BANKS`` stays at 8. Nine banks would bring the cell count nearest the
+planned 48,000, but only to about 33,500 (each bank adds about 1,500 cells of
+its own and widens the select, merge and map), and five bank pairs of 50.44
+um with their gaps need 260 um of row, against a core about 210 um wide at
+52% with 18 macros. Seven banks would move further from the plan. The
+difference from the estimate lies mostly in the per-bank logic, which
+synthesized to about 1,500 cells per bank against the planned 2,500.
+
 Bank rows and spine
 -------------------
 

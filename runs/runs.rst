@@ -1,0 +1,73 @@
+====
+Runs
+====
+
+Every run that decided something, with its record. Setup WNS and TNS are at
+the slow corner (SS, 0.63 V, 100 C), hold at the fast corner, both from the
+flow's own timer with 5% derates and the project's constraints (ideal clocks
+before the tree). Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 10 9 9 10 9 8 15
+
+   * - run
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um^2)
+   * - first synthesis (`First synthesis and bank count`_)
+     - synthesis
+     - 30,254
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,393
+   * - FAx1 allowed (`Full adders behind the SRAM`_)
+     - placement
+     - about 4% fewer
+     - -7
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - FAx1 barred, first placement (`Full adders behind the SRAM`_)
+     - placement
+     - 30,254
+     - +50.4
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - first routed pass (`First routed pass`_)
+     - GDS
+     - 37,537
+     - +51.6
+     - 0
+     - +8.2
+     - 239
+     - 0
+     - 5,727
+   * - complete RTL (`Routed pass on the complete RTL`_)
+     - GDS
+     - 37,213
+     - +54.0
+     - 0
+     - +6.1
+     - 201
+     - 0
+     - 5,703
+
+.. include:: first_synthesis.rst
+.. include:: full_adders.rst
+.. include:: first_routed.rst
+.. include:: complete_rtl.rst
+.. include:: signoff_first.rst
