@@ -487,12 +487,18 @@ wires between the stages cross the die vertically on M5 and M7.
 Scan and clock gating
 =====================
 
-Scan is full. Every flop except the reset synchronizer stages becomes a scan
-flop after synthesis, and eight chains are stitched by placement:
-``scan_in[6:0]`` to ``scan_out[6:0]`` in the ``clk`` domain, about 1,000
-flops each, and chain 7 in the ``ring_clk`` domain, under 100 flops, so no
-chain crosses a clock. In the RTL ``scan_in`` is unused and ``scan_out`` is
-tied to 0.
+Scan is full. Every flop except the synchronizer stages (the two reset
+synchronizers and the request and acknowledge synchronizers of the register
+crossing, eight flops) becomes a scan flop after synthesis, and eight chains
+are stitched by placement: ``scan_in[6:0]`` to ``scan_out[6:0]`` in the
+``clk`` domain, about 1,050 flops each, and chain 7 in the ``ring_clk`` domain, about 80
+flops, so no chain crosses a clock. Keeping the synchronizers out of the
+chains keeps every chain from ending on a synchronizer's first stage. The
+kit's scan flop has only an inverted output, so a chain of odd length
+returns the complement of what was shifted in. In the RTL ``scan_in`` is
+unused and ``scan_out`` is tied to 0; the stitched netlist drives
+``scan_out`` from the last flop of each chain, so ``scan_out`` is defined
+only in the RTL.
 
 Every clock gate is an instance of ``tre_icg``, which instantiates the
 kit's integrated clock gate (``ICGx1_ASAP7_75t_R``, pins ``CLK``, ``ENA``,
