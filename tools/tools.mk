@@ -60,6 +60,16 @@ define write_defs
 	done
 endef
 
+# Views of the final layout in a session of one corner: $(1) corner, $(2) its Liberty files,
+# $(3) further settings (the abstract and the constraints are written with the slow corner)
+define write_views
+	ODB_FILE=$(BASE)/6_final.odb SPEF_FILE=$(BASE)/6_final.spef SDC_FILE=$(VIEW_SDC)/$(notdir $(FUNC_SDC)) \
+	    LIB_FILES="$(2)" DESIGN_NAME=$(SYNTH_TOP) LIBRARY_NAME=$(SYNTH_TOP)_$(1) LIBERTY_FILE=$(VIEWS)/$(SYNTH_TOP)_$(1).lib $(3) \
+	    $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/flow/views.tcl > $(VIEWS)/$(1).log 2>&1 \
+	    || { tail -20 $(VIEWS)/$(1).log; exit 1; }
+	@test -s $(VIEWS)/$(SYNTH_TOP)_$(1).lib || { echo "views: no $(1) timing model"; exit 1; }
+endef
+
 # CI checks of a placed database: $(1) database, $(2) report file
 define check_placed_design
 	$(ROOT)/tools/check_placed.sh $(1) $(FLOW_SDC) $(2) $(SYNTH_LIBS) $(MACRO_LIBS)
@@ -83,4 +93,15 @@ define run_equiv
 	EQUIV_TOP=$(SYNTH_TOP) EQUIV_STAGES=$(SYNTH_OUT)/stages EQUIV_SOURCES="$(RTL_FILES)" \
 	    EQUIV_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" EQUIV_THREADS=$(EQUIV_THREADS) \
 	    EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_EDIT="$(EQUIV_EDIT)" $(ROOT)/tools/equiv.sh $(1) $(2)
+endef
+
+# FOUR-STATE SIMULATION
+# Netlists run from X with the kit's cell models and without specify blocks, so that the
+# models' delayed inputs follow their pins. The caller fills in {files} and {top}.
+SIM_THREADS    := 4
+SIM_FOUR_STATE := poppy sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f {files} --top {top}
+
+# Control outputs after reset: $(1) run name, $(2) folder, $(3) sources and models
+define run_xcheck
+	XCHECK_SIM="$(SIM_FOUR_STATE)" $(ROOT)/tools/xcheck.sh $(1) $(2) $(3)
 endef
