@@ -163,14 +163,15 @@ $(STAMPS)/gds.done: $(STAMPS)/final.done
 	@touch $@
 
 # PICTURE AND REPORTS
-# The final layout at 0.45 um a pixel stays under 200 kB. Excerpts of the final reports
+# The final layout at 0.3 um a pixel, with the signal routing in pale tints, the logic
+# cells in grey and the SRAMs outlined, stays under 200 kB. Excerpts of the final reports
 # go beside it in runs/.
 picture: runs/tre_layout.png
-runs/tre_layout.png: $(STAMPS)/final.done flow/picture.tcl
+runs/tre_layout.png: $(STAMPS)/final.done flow/picture.py
 	@mkdir -p runs
-	QT_QPA_PLATFORM=offscreen PLATFORM_COPY=$(ROOT)/$(PLATFORM_COPY) DEF_FILE=$(ROOT)/$(BASE)/6_final.def \
-	    IMAGE_FILE=$(ROOT)/$@ IMAGE_RESOLUTION=0.45 \
-	    openroad -exit -no_init flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+	DEF_FILE=$(BASE)/6_final.def MACRO_NAME=fakeram_256x64 IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
+	    LEF_FILES="$(PLATFORM_COPY)/lef/fakeram_256x64.lef $(wildcard $(PLATFORM_COPY)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
+	    klayout -zz -r flow/picture.py > $(FLOW_BUILD)/picture.log 2>&1 || { grep -v 'Invalid via' $(FLOW_BUILD)/picture.log | tail -20; exit 1; }
 	@test $$(stat -c %s $@) -lt 204800 || { echo "picture: $@ is over 200 kB"; exit 1; }
 	@echo "picture: $@"
 
@@ -184,6 +185,34 @@ runs/tre_final_reports.txt: $(STAMPS)/final.done
 	   cat $(FLOW_BUILD)/reports/6_final_area.rpt; echo; \
 	   cat $(FLOW_BUILD)/reports/6_final_paths.rpt; } > $@
 	@echo "reports: $@"
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing models at the slow and the fast corner, netlist, parasitics and the
+# functional constraints of the final layout. Each timing model is written in a session
+# with its own corner alone, since with several corners loaded the fast model takes the
+# slow clock-to-output. The models read a copy of the constraints without the input
+# driving cells, which would otherwise be counted into every arc.
+VIEWS      := build/views
+VIEW_SDC   := $(VIEWS)/constraints
+FUNC_SDC   := constraints/tre_func.sdc
+SLOW_LIBS   = $(SYNTH_LIBS) $(MACRO_LIBS)
+FAST_LIBS   = $(subst _SS_nldm_,_FF_nldm_,$(SYNTH_LIBS)) $(MACRO_LIBS)
+
+.PHONY: views
+views: $(VIEWS)/views.done
+$(VIEWS)/views.done: $(STAMPS)/gds.done flow/views.tcl $(SDC_FILES)
+	rm -rf $(VIEWS) && mkdir -p $(VIEW_SDC)
+	for file in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEW_SDC)/$$(basename $$file) || exit 1; done
+	@test -s $(VIEW_SDC)/$(notdir $(FUNC_SDC))
+	@if grep -l set_driving_cell $(VIEW_SDC)/*.sdc; then echo "views: driving cells left in the constraints copy"; exit 1; fi
+	cp $(BASE)/6_final.gds $(VIEWS)/$(SYNTH_TOP).gds
+	cp $(BASE)/6_final.v $(VIEWS)/$(SYNTH_TOP).v
+	cp $(BASE)/6_final.spef $(VIEWS)/$(SYNTH_TOP).spef
+	$(call write_views,slow,$(SLOW_LIBS),LEF_FILE=$(VIEWS)/$(SYNTH_TOP).lef SDC_OUT=$(VIEWS)/$(SYNTH_TOP)_func.sdc)
+	@test -s $(VIEWS)/$(SYNTH_TOP).lef && test -s $(VIEWS)/$(SYNTH_TOP)_func.sdc
+	$(call write_views,fast,$(FAST_LIBS))
+	@ls -l $(VIEWS)
+	@touch $@
 
 # CI FLOW
 # Global placement on a copy of the floorplan, then the checks that CI fails on.
@@ -215,9 +244,67 @@ equiv-final: $(STAMPS)/final.done
 	    || { echo "equiv-final: $(BASE) comes from an older synthesis"; exit 1; }
 	@$(call run_equiv,final,$(BASE)/6_final.v)
 
+# SIGN-OFF
+# Every result again from nothing: platform copy, synthesis, layout to GDS and the views,
+# then the sign-off command on the whole configuration and the project's own scripts.
+# Each script runs even when an earlier step failed, and any failure fails the target.
+SIGNOFF_SCRIPTS ?=
+
+.PHONY: signoff
+signoff:
+	rm -rf $(FLOW_BUILD) $(PLATFORM_COPY) $(VIEWS)
+	$(MAKE) --no-print-directory gds views
+	@failed=0; \
+	signoff run signoff/tre.toml || failed=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	    echo "signoff: $$script"; $$script || { echo "signoff: $$script failed"; failed=1; }; \
+	done; \
+	exit $$failed
+
 # CONTINUOUS INTEGRATION
 # Bench and mutants, the own checks on bad inputs, the flow through global placement with its
 # checks, equivalence of the placed netlist and the early sign-off on the placed DEF.
 .PHONY: test
 test:
 	scripts/run_ci.sh
+
+# SCAN SHIFT AND FOUR-STATE CHECKS
+# Both read the final netlist as it stands and never start the flow, so a missing netlist
+# or chain report fails them. The bad-input cases in tests/cases/scan and tests/cases/xcheck
+# override the inputs and folders below.
+DFT_BUILD   := build/dft
+DFT_NETLIST ?= $(BASE)/6_final.v
+DFT_CELLS   := $(DFT_BUILD)/cells/asap7_cells.v
+DFT_MODELS  := $(DFT_CELLS) model/tre_sram_fault_pkg.sv model/fakeram_256x64.sv
+SCAN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
+SCAN_ORDER  ?= $(BASE)/scan_chains.txt
+SCAN_OUT    ?= $(DFT_BUILD)/scan
+XCHECK_RTL  ?= $(call json_list,files)
+XCHECK_OUT  ?= $(DFT_BUILD)/xcheck
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+
+.PHONY: scan-test xcheck xcheck-rtl xcheck-netlist
+
+# The kit has cell models for RVT only. The run-time copy repeats each module under its
+# LVT and SLVT names, which have the same function.
+$(DFT_CELLS): $(KIT_CELL_MODELS)
+	@test -n "$^" || { echo "dft: no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D)
+	cat $^ > $@.new
+	for vt in L SL; do \
+	    awk -v vt=$$vt '/^module /{copy = 1; sub(/_ASAP7_75t_R/, "_ASAP7_75t_" vt); print "`celldefine"} \
+	        copy {print} /^endmodule/ {copy = 0; print "`endcelldefine"}' $^; \
+	done >> $@.new
+	mv $@.new $@
+
+scan-test: $(DFT_CELLS)
+	python3 scripts/scan_shift.py --netlist $(DFT_NETLIST) --report $(SCAN_REPORT) --order $(SCAN_ORDER) \
+	    --bench tests/scan/scan_shift_tb.sv --models "$(DFT_MODELS)" --simulate "$(SIM_FOUR_STATE)" --out $(SCAN_OUT)
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl: $(DFT_CELLS)
+	@$(call run_xcheck,rtl,$(XCHECK_OUT)/rtl,$(XCHECK_RTL) $(DFT_MODELS))
+
+xcheck-netlist: $(DFT_CELLS)
+	@$(call run_xcheck,netlist,$(XCHECK_OUT)/netlist,$(DFT_NETLIST) $(DFT_MODELS))

@@ -27,10 +27,14 @@ WEAK_CELLS = $(foreach initial,A F HA I M N O X,$(initial)*xp*_ASAP7*)
 override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_CELLS) SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* FAx1_ASAP7*
 
 # FLOORPLAN
-# Outline from the synthesized area until RTL freeze: 52% of cells and macros, width 1.4 times height.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.7143
-export CORE_MARGIN       = 1.08
+# The outline is frozen at RTL freeze and never grows. It was sized from the synthesized
+# netlist of 29,001 cells as the floorplan reads it: 15,762.4 um2 of cells and macros, at
+# 52% utilization, width 1.4 times height. The core is 545 rows of 0.27 um and 3,815 sites
+# of 0.054 um, 206.010 by 147.150 um (30,314.4 um2, 52.0%). The side margins are 1.4 times
+# the top and bottom ones, so the die keeps the ratio too: 209.034 by 149.310 um
+# (31,210.9 um2).
+export DIE_AREA  = 0 0 209.034 149.310
+export CORE_AREA = 1.512 1.080 207.522 148.230
 
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
@@ -72,8 +76,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRE_FLOW_SDC          ?= $(REPO_DIR)/constraints/tre_flow.sdc
 export SETUP_SLACK_MARGIN     = 10
-# Detailed routing and extraction took up to 3.5 ps of hold slack after global route.
-export HOLD_SLACK_MARGIN      = 10
+# Detailed routing and extraction took up to 7 ps of hold slack after global route, on
+# the input ports' registers, once the denser grid came in.
+export HOLD_SLACK_MARGIN      = 12
 
 # ROUTING
 # The flow repairs again on global routes, with the same hold options as after the tree.

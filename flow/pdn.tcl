@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Signals stay on M1 to M7. M9 straps run north-south and are the block's supply pins.
 # M8 straps run east-west over the whole core and tie the M9 straps into a mesh. Narrow
-# M7 stripes cross the rails every 5.04 um for each net, and the stacks from the M2
+# M7 stripes cross the rails every 2.52 um for each net, and the stacks from the M2
 # rails end on them. The stacks then never pass M8, whose straps cover rails of both
 # nets. Stacks from the rails up to M9 through M8 were cut wherever an M8 strap of the
 # other net lay over a rail (PDN-0179). M8 straps stay under 0.5 um wide, since wider
@@ -18,9 +18,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.16 -pitch 5.04 -spacing 2.36 -offset 2.94
+add_pdn_stripe -grid core -layer M7 -width 0.16 -pitch 2.52 -spacing 1.1 -offset 2.94
 add_pdn_stripe -grid core -layer M8 -width 0.48 -pitch 5.4 -spacing 2.22 -offset 2.2
-add_pdn_stripe -grid core -layer M9 -width 1.0 -pitch 10.08 -spacing 4.04 -offset 2.52
+add_pdn_stripe -grid core -layer M9 -width 1.0 -pitch 5.04 -spacing 1.52 -offset 2.52
 add_pdn_connect -grid core -layers {M1 M2}
 # One column of cuts keeps each stack about 0.1 um wide on the signal layers.
 add_pdn_connect -grid core -layers {M2 M7} -max_columns 1 -min_width_layers {M3 M4 M5 M6} -ongrid {M3 M5} -cut_pitch {0.34 0.1}
@@ -54,5 +54,10 @@ set vss_centre [lindex $vss_stripes 5]
 define_pdn_grid -name sram -macro -cells $::bank_macro_master -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M8 -width $m8_width -pitch [expr {6 * $stripe_pitch}] \
     -offset [expr {$vdd_centre - $m8_width / 2}] -spacing [expr {$vss_centre - $vdd_centre - $m8_width}]
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.34 0.1}
+# At most three cuts of 0.3 um pitch across an M9 strap keep the stack's M7 pads 0.632 um
+# wide, within M7's maximum width of 0.64 um (M7.W.2). pdngen otherwise fills the strap's
+# 1.0 um with cuts at 0.34 um and draws pads of 0.712 um. It drops the stacks where a strap
+# covers only the end of a stripe beside the pin column or a neighbour's straps (PDN-0195),
+# at three macro ends. Every macro still lies under at least three whole straps of each net.
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.3 0.1} -max_columns 3
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch {0.34 0.1}
