@@ -34,7 +34,7 @@ step floorplan_cases sh tests/cases/floorplan/run.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make ci-place
-step floorplan python3 scripts/check_floorplan.py --def build/flow/tre_global_place.def
+step floorplan python3 scripts/check_floorplan.py --def build/flow/tre_global_place.def --floorplan-def build/flow/results/2_floorplan.def
 step withdrawn python3 scripts/check_withdrawn.py build/flow/results/1_synth.v build/flow/tre_global_place.def
 step equiv make equiv
 step equiv_cases sh tests/cases/equiv/run.sh
