@@ -10,8 +10,10 @@ package tre_ref_pkg;
   localparam int COPY_DEPTH   = 4;
   localparam logic [3:0] NO_BANK = 4'hF;
 
-  // A ring access reaches the core two to four core cycles after its data flit, so every
-  // window that starts from a ring access is widened by this many cycles.
+  // A ring access is queued for the core two core periods after the ring edge that takes its
+  // data flit, which is the earliest cycle in which the core side can act on it (two
+  // synchronizer stages). The core may act up to a cycle and a fraction later, so every
+  // window that starts from a ring access is widened by this many cycles at its end.
   localparam int ACCESS_SLACK = 8;
 
   // REGISTER ADDRESSES
@@ -1417,6 +1419,23 @@ package tre_ref_pkg;
 
     function bit in_reset_now();
       return sample_count >= 3 && !samples[1];
+    endfunction
+
+    // Called after the step of ring cycle c with the flit driven in c: whether that flit
+    // starts an access at the edge that ends c. It reads the state that the step of c+1
+    // reads, so it agrees with access_started of that step.
+    function bit will_start(flit_t flit);
+      return known && sample_count >= 2 && samples[1] === 1'b1 && flit.valid && !flit.start &&
+             previous_header && pending_valid && pending_status == STATUS_DONE &&
+             (pending_opcode == OP_WRITE || pending_opcode == OP_READ);
+    endfunction
+
+    function bit will_write();
+      return pending_opcode == OP_WRITE;
+    endfunction
+
+    function logic [5:0] will_address();
+      return pending_address;
     endfunction
 
     // The core is in reset: an access in the crossing cannot complete before it ends.

@@ -536,6 +536,7 @@ module tre_tb;
   bit    ring_reset_request = 1'b0;
   int    ring_flits_sent = 0;
   int    accesses_started = 0;
+  bit    access_predicted = 1'b0;
 
   always @(negedge ring_clk) begin
     string  message;
@@ -553,12 +554,15 @@ module tre_tb;
       if (ring_previous.valid && ring_previous.tag >= 0) begin
         ring_responses[ring_previous.tag] = ring_model.response;
       end
+      // The access was queued in the previous ring cycle, when its data flit was driven
       if (ring_model.access_started) begin
         accesses_started++;
-        edge_ps = longint'(($realtime - ring_period_ns / 2.0) * 1000.0);
-        model.queue_access(edge_ps + longint'(2.0 * period_ns * 1000.0), ring_model.access_write,
-                           ring_model.access_address, ring_model.access_data);
       end
+      if (ring_model.access_started != access_predicted) begin
+        fail($sformatf("ring cycle %0d: the bench predicted %s access and the ring model saw %s",
+                       ring_cycle, access_predicted ? "an" : "no", ring_model.access_started ? "one" : "none"));
+      end
+      access_predicted = 1'b0;
       if (rst_n !== 1'b1 || model.in_reset_now() || core_cycle < model.reset_end_cycle + 8) begin
         ring_model.hold_for_core();
       end
@@ -573,6 +577,16 @@ module tre_tb;
       ring_in_data = flit.valid ? flit.data : 16'(random32());
       if (flit.valid) begin
         ring_flits_sent++;
+      end
+      // A data flit that starts an access is taken at the rising edge that ends this ring
+      // cycle, and the core side sees the request two core periods after that edge at the
+      // earliest. Queue it now, so that the model acts on it in that cycle and not half a
+      // ring period later.
+      if (ring_model.will_start(flit)) begin
+        access_predicted = 1'b1;
+        edge_ps = longint'(($realtime + ring_period_ns / 2.0) * 1000.0);
+        model.queue_access(edge_ps + longint'(2.0 * period_ns * 1000.0), ring_model.will_write(),
+                           ring_model.will_address(), flit.data);
       end
       ring_previous = flit;
     end
