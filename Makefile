@@ -246,23 +246,30 @@ equiv-final: $(STAMPS)/final.done
 
 # SIGN-OFF
 # Every result again from nothing: platform copy, synthesis, layout to GDS and the views,
-# then the sign-off command on the whole configuration and the project's own scripts.
-# Each script runs even when an earlier step failed, and any failure fails the target.
-SIGNOFF_SCRIPTS ?=
+# then the sign-off command on the whole configuration and the project's own checks of the
+# final layout, which the sign-off command does not make: the scan shift through every
+# chain, the four-state check of the control outputs after reset, and the withdrawn macro
+# in the final netlist and GDS. Each check runs even when an earlier one failed, and any
+# failure fails the target.
+SIGNOFF_CHECKS ?= scan-test xcheck withdrawn-final
 
-.PHONY: signoff
+.PHONY: signoff withdrawn-final
 signoff:
 	rm -rf $(FLOW_BUILD) $(PLATFORM_COPY) $(VIEWS)
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory gds views picture reports
 	@failed=0; \
-	signoff run signoff/tre.toml || failed=1; \
-	for script in $(SIGNOFF_SCRIPTS); do \
-	    echo "signoff: $$script"; $$script || { echo "signoff: $$script failed"; failed=1; }; \
+	signoff run signoff/tre.toml -j $(THREADS) || failed=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: make $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; failed=1; }; \
 	done; \
 	exit $$failed
 
+withdrawn-final:
+	python3 scripts/check_withdrawn.py $(BASE)/6_final.v $(BASE)/6_final.gds
+
 # CONTINUOUS INTEGRATION
-# Bench and mutants, the own checks on bad inputs, the flow through global placement with its
+# Bench, mutants and coverage, the own checks on bad inputs, the flow through global placement with its
 # checks, equivalence of the placed netlist and the early sign-off on the placed DEF.
 .PHONY: test
 test:

@@ -26,7 +26,7 @@ step() {
 }
 
 # FUNCTION
-step bench signoff run signoff/tre.toml --only lock,design,bench,mutants
+step bench signoff run signoff/tre.toml -j 8 --out build/signoff/ci_function --only lock,design,bench,mutants,coverage
 
 # OWN CHECKS ON BAD INPUTS
 step withdrawn_cases sh tests/cases/withdrawn/run.sh
@@ -38,7 +38,7 @@ step floorplan python3 scripts/check_floorplan.py --def build/flow/tre_global_pl
 step withdrawn python3 scripts/check_withdrawn.py build/flow/results/1_synth.v build/flow/tre_global_place.def
 step equiv make equiv
 step equiv_cases sh tests/cases/equiv/run.sh
-step early signoff run signoff/tre.toml --early build/flow/tre_global_place.def
+step early signoff run signoff/tre.toml -j 8 --out build/signoff/ci_early --early build/flow/tre_global_place.def
 
 echo "ci: ${failed_steps[*]:-nothing} failed"
 echo "$passed passed, $failed failed"
