@@ -53,7 +53,7 @@ or a limit fails, and low where only a check is weakened.
        versions. Bank numbers and dst 15 are checked, each with its own
        result code.
      - ``migrate_cmds`` at BANKS 8, and a short simulation at BANKS 7 and 9
-       outside sign-off
+       outside sign-off (not built yet)
    * - R4
      - Two requests back to back to one node: the second arrives while the
        crossing is busy, and a reply inserted into the next free slot

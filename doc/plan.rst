@@ -530,8 +530,26 @@ Outline
 
 The first full-size synthesis (runs record, First synthesis and bank count)
 gave 30,254 cells, 16 of them macros, with 7,435 registers and 15,629 um^2
-of cells and macros together. The flow sizes the outline from that area
-until RTL freeze, which gave a core of 206.6 by 147.4 um.
+of cells and macros together. The outline was then sized from the
+synthesized area at 52% utilization and width 1.4 times height, and is
+fixed from RTL freeze on (section RTL freeze):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - area
+     - corners (um)
+     - size
+   * - die
+     - (0, 0) to (209.034, 149.310)
+     - 209.034 by 149.310 um, 31,211 um^2, width 1.400 times height
+   * - core
+     - (1.512, 1.080) to (207.522, 148.230)
+     - 206.010 by 147.150 um (545 rows), 30,314 um^2
+
+The outline never grows after RTL freeze. Placement, the tree and repair
+raise the utilization from 52% to 56% in the final layout.
 
 Bank count
 ----------
@@ -1164,6 +1182,23 @@ Notes for the units:
   the checks and updates the result code in the same cycle.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at its content in commit f9d16c1 (the files of the design
+description, package and units). Every bench run passes on it in the
+simulator and on the synthesized and final netlists (third whole sign-off
+run, runs record). The frozen figures are:
+
+- ``BANKS`` = 8, sixteen ``fakeram_256x64`` macros.
+- Lookup latency 7 cycles, for every request.
+- 28,985 cells after synthesis and 38,314 placed cells in the final layout
+  (second whole sign-off run), 16 of them macros.
+- The outline of section Outline.
+
+After the freeze, an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit message gives that reason.
+
 Verification plan
 =================
 
@@ -1228,7 +1263,8 @@ response in every cycle, valid or not. Its runs are:
      - random lookups, updates, register traffic, migrations, flips and
        errors against the reference model
 
-``BANKS`` of 7 and 9 is checked by a short simulation outside sign-off,
-since the sign-off testbench does not override parameters. Separate
+``BANKS`` of 7 and 9 is to be checked by a short simulation outside
+sign-off, since the sign-off testbench does not override parameters. That
+simulation is not built yet. Separate
 project scripts run a scan shift simulation through every chain and a short
 four-state simulation in which no control output is unknown after reset.

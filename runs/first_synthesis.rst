@@ -12,4 +12,5 @@ about 1,500 cells against the planned 2,500. We kept eight banks: nine would
 reach only about 33,500 cells, and five bank pairs (260 um of row with their
 gaps) do not fit a core of about 210 um at 52% utilization. The
 specification, section Bank count, records the choice. The outline follows
-the synthesized area until RTL freeze (core 206.6 by 147.4 um).
+the synthesized area until RTL freeze (then estimated at a core of 206.6 by
+147.4 um; fixed at RTL freeze at 206.010 by 147.150 um).

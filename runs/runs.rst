@@ -76,9 +76,20 @@ before the tree). Area is the standard-cell area without macros.
      - 0
      - 5,788
 
+   * - bench fix, clean checkout (`Third whole sign-off run`_)
+     - GDS
+     - 38,314
+     - +87.2
+     - 0
+     - +7.8
+     - 274
+     - 0
+     - 5,788
+
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst
 .. include:: first_routed.rst
 .. include:: complete_rtl.rst
 .. include:: signoff_first.rst
 .. include:: signoff_second.rst
+.. include:: signoff_third.rst
