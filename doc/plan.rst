@@ -1229,7 +1229,9 @@ response in every cycle, valid or not. Its runs are:
        valid and ready high and with results due, map and banks cleared,
        clean mask from cycle 257, lookup, update and header vector in cycle
        1, a register access pending across the reset executed once, the
-       ring going on
+       ring going on, old entries of all eight banks missing after the
+       reset, the clean mask still 0 a few cycles before cycle 257, a reset
+       while copy reads of the source are in flight
    * - ``+test=reset_ring``
      - ring reset alone at every flit position of a frame, malformed frames
        dropped, registers unchanged, fetch error after the reset, the core
@@ -1240,11 +1242,13 @@ response in every cycle, valid or not. Its runs are:
    * - ``+test=ecc``
      - single errors in data, check and parity bits, double errors, hits
        with corrected rows, no hit on uncorrectable rows, counters, a row
-       copied with its error
+       copied with its error, a single error at every bit position in every
+       bank, errors in up to seven banks in one cycle with exact counts
    * - ``+test=migrate_cmds``
      - every result code and its check order, FLIP and descriptor write at
        pointer 100, a bank removed from an inactive descriptor is cleared,
-       clean and owned masks, status and target registers
+       clean and owned masks, status and target registers, a migration of
+       every table with status reads in the cycles around its flip
    * - ``+test=ring``
      - header layout, hop counts, responses passed through, back-to-back
        frames answered busy, not ready, fetch, reserved opcode, repeated
@@ -1254,14 +1258,32 @@ response in every cycle, valid or not. Its runs are:
        accepted just before MIGRATE, updates to the migrating way, the
        drain under lookups in every cycle with the flip within its bound
        (seen through an error injected into src), a pending write against
-       the clear of a released bank
+       the clear of a released bank, single writes waiting in the issue
+       window across a FLIP between equal versions
    * - ``+test=update_load``
      - update rate with two tables looked up in every cycle, updates to
        other tables accepted every cycle, the skid buffer with U1 stalled,
-       update visibility and write times
+       update visibility and write times, double writes into every
+       inactive bank number
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random lookups, updates, register traffic, migrations, flips and
        errors against the reference model
+
+The sign-off mutant check catches 29 of 30 mutants over all modules and 19
+of 20 in control logic (runs record, Mutants). The two survivors cannot be
+seen at the pins with the clocks of this plan:
+
+- The register block's copy of the engine's table not loaded by a FLIP. It
+  is read only while the engine is busy, which after a software FLIP lasts
+  at most six core cycles, and the next register access reaches the core at
+  least about 40 core cycles later (two ring cycles of crossing handshake at
+  10 ns).
+- The core reset of one bank's copy-read valid flag lost. It differs only in
+  the first cycle of a core reset with a copy read in flight, and what it
+  can change there (copy buffer entry 0 and registers that are loaded again
+  before they are read) is reset or overwritten in the next cycles. A run
+  with a core reset during copy reads of that bank passes with and without
+  it.
 
 ``BANKS`` of 7 and 9 is to be checked by a short simulation outside
 sign-off, since the sign-off testbench does not override parameters. That

@@ -93,3 +93,4 @@ before the tree). Area is the standard-cell area without macros.
 .. include:: signoff_first.rst
 .. include:: signoff_second.rst
 .. include:: signoff_third.rst
+.. include:: mutants.rst

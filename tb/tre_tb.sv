@@ -712,6 +712,9 @@ module tre_tb;
     if (!ok) begin
       fail($sformatf("register %h reads %h, expected %h (interface note, section Register map)", address, value, high));
     end
+    if (address == REG_MIG_STATUS && value[11:9] > 3'(ENGINE_DRAIN)) begin
+      fail($sformatf("MIG_STATUS reads %h, engine state %0d is none of the listed codes (interface note, section Register map)", value, value[11:9]));
+    end
   endfunction
 
   // CORE HELPERS
@@ -880,6 +883,15 @@ module tre_tb;
     lookup_tables = saved_lookups;
     update_tables = saved_updates;
   endtask
+
+  function automatic logic [15:0] owned_mask();
+    logic [15:0] mask;
+    mask = '0;
+    for (int b = 0; b < BANKS_IN_BENCH; b++) begin
+      mask[b] = model.bank_named(b);
+    end
+    return mask;
+  endfunction
 
   function automatic logic [31:0] slots_of(int way0, int way1 = 15, int way2 = 15, int way3 = 15);
     return {16'hFFFF, 4'(way3), 4'(way2), 4'(way1), 4'(way0)};

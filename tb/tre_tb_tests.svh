@@ -105,6 +105,21 @@
     end
   endtask
 
+  // Waits until a bank other than avoid is free and clean, and returns it
+  task automatic wait_free_bank(output int bank, input int avoid = -1, input int limit = 2000);
+    int waited;
+    waited = 0;
+    bank = find_free_bank(avoid);
+    while (bank < 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+      bank = find_free_bank(avoid);
+    end
+    if (bank < 0) begin
+      fail($sformatf("no free clean bank after %0d cycles", limit));
+    end
+  endtask
+
   task automatic quiet(int settle = 12);
     traffic_off();
     drain_updates();
@@ -220,9 +235,13 @@
   endtask
 
   // CORE RESET ALONE
+  localparam int RESET_PHASE_CYCLES = 5;
+
   task automatic test_reset_core();
     logic [15:0] value;
     logic [95:0] old_keys [32];
+    logic [95:0] table1_keys [2][32];
+    logic [95:0] table5_keys [5][ROWS];
     logic [23:0] action;
     int          code;
     int          head_tag;
@@ -232,11 +251,21 @@
     power_on();
     map_table(0, slots_of(0));
     map_table(1, slots_of(1, 2));
+    map_table(5, 32'hFFF7_6543);
     fill_table(0, 0, 31);
     fill_table(1, 0, 31);
+    fill_table(5, 0, 15);
+    fill_table(5, 248, 255);
     drain_updates();
     for (int r = 0; r < 32; r++) begin
       void'(model.stored_entry(0, 0, r, old_keys[r], action));
+      void'(model.stored_entry(1, 0, r, table1_keys[0][r], action));
+      void'(model.stored_entry(1, 1, r, table1_keys[1][r], action));
+    end
+    for (int w = 0; w < 5; w++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        void'(model.stored_entry(5, w, r, table5_keys[w][r], action));
+      end
     end
 
     // MID-TRAFFIC
@@ -322,8 +351,30 @@
     end
     cycles(12);
 
-    // A core reset while a migration copies
+    // So do the other seven banks, at the rows that held entries
+    map_table(5, 32'hFFF7_6543);
+    for (int w = 0; w < 5; w++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (r < 16 || r >= 248) begin
+          @(core_step_done);
+          stage(0, 5, r, table5_keys[w][r]);
+        end
+      end
+    end
+    cycles(12);
+    write_inactive(5, 32'hFFFF_FFFF);
+    flip(5);
     map_table(1, slots_of(1, 2));
+    for (int w = 0; w < 2; w++) begin
+      for (int r = 0; r < 32; r++) begin
+        @(core_step_done);
+        stage(0, 1, r, table1_keys[w][r]);
+      end
+    end
+    cycles(12);
+
+    // A core reset while a migration copies
+    wait_bank_clean(5);
     fill_table(1, 0, 31);
     drain_updates();
     lookup_tables = 8'b0000_0001;
@@ -336,10 +387,22 @@
     lookup_percent = 100;
     update_percent = 50;
     update_tables = 8'b0000_0001;
+    // The reset ends at a fixed phase of ring_clk, so that the read of CLEAN below can be
+    // placed in the last eight cycles of the clear.
+    @(ring_step_done);
+    cycles(RESET_PHASE_CYCLES);
     core_reset(36);
     traffic_off();
     update_queue.delete();
     cycles(10);
+    // The clean mask is read close before cycle 257, where it is still 0 in every bit
+    do begin
+      @(ring_step_done);
+    end while (core_cycle < model.reset_end_cycle + 221);
+    ring_read(REG_CLEAN, value);
+    if (value != 16'h0000) begin
+      fail($sformatf("CLEAN reads %h about cycle 252 after the reset, expected 0000 (interface note, section Core reset alone: all ones from cycle 257)", value));
+    end
     expect_register(REG_MIG_STATUS, 16'h0000, "MIG_STATUS after a core reset in the middle of a copy");
     expect_register(REG_ACTIVE, 16'h0000, "active versions after the second reset");
     while (core_cycle < model.reset_end_cycle + 262) begin
@@ -349,6 +412,32 @@
     fill_table(1, 0, 15);
     drain_updates();
     sweep_rows(1, 0, 15);
+    check_counters();
+
+    // A core reset while copy reads of bank 5 are in flight, with the source free of lookups
+    for (int r = 0; r < 16; r++) begin
+      void'(model.stored_entry(1, 0, r, table1_keys[0][r], action));
+    end
+    frozen_table[0] = 1;
+    cycles(4);
+    start_migration(1, 0, 6, code);
+    frozen_table[0] = -1;
+    cycles(100);
+    core_reset(36);
+    cycles(10);
+    expect_register(REG_MIG_STATUS, 16'h0000, "MIG_STATUS after a core reset with copy reads in flight");
+    while (core_cycle < model.reset_end_cycle + 262) begin
+      cycles(1);
+    end
+    expect_register(REG_CLEAN, 16'h00FF, "clean mask after the third reset");
+    map_table(2, slots_of(6));
+    map_table(3, slots_of(5));
+    for (int r = 0; r < 16; r++) begin
+      @(core_step_done);
+      stage(0, 2, r, table1_keys[0][r]);
+      stage(1, 3, r, table1_keys[0][r]);
+    end
+    cycles(12);
     check_counters();
   endtask
 
@@ -645,6 +734,76 @@
     sweep_rows(1, 18, 24, 1);
     quiet();
     check_counters();
+
+    // SINGLE ERRORS AT EVERY BIT OF EVERY BANK
+    // Every way gets fresh entries with keys of its own, so that a lookup with the key of one
+    // way is answered by that way alone. Row r of every bank then gets an error in bit r.
+    wait_bank_clean(2);
+    map_table(2, 32'hFFF7_5432);
+    fill_table(0, 0, 127);
+    fill_table(1, 0, 127);
+    fill_table(2, 0, 127);
+    drain_updates();
+    for (int b = 0; b < BANKS_IN_BENCH; b++) begin
+      for (int r = 0; r < 128; r++) begin
+        inject(b, r, code_bit(r));
+      end
+    end
+    for (int t = 0; t < 3; t++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (model.active_bank_of(t, w) != 15) begin
+          for (int r = 0; r < 128; r++) begin
+            void'(model.stored_entry(t, w, r, key, action));
+            @(core_step_done);
+            stage(0, t, r, key);
+          end
+        end
+      end
+    end
+    cycles(12);
+    quiet();
+    check_counters();
+
+    // SEVERAL BANKS REPORT IN ONE CYCLE
+    // Table 0 reads banks 0 and 1, table 1 bank 6 and table 2 banks 2, 3, 4, 5 and 7. Row 220
+    // holds a double error in every bank, row 221 in banks 2 to 5 with a single one in bank 7,
+    // row 222 a single error in every bank, and row 223 single errors in banks 2 to 5 with a
+    // double one in bank 7. Each cycle below adds between one and seven to a counter.
+    ring_write(REG_CNT_CORRECTED, 16'h0000);
+    ring_write(REG_CNT_UNCORRECTABLE, 16'h0000);
+    for (int b = 0; b < BANKS_IN_BENCH; b++) begin
+      inject(b, 220, code_bit(b) | code_bit(64 + b));
+      inject(b, 222, code_bit(30 + b));
+      if (b != 0 && b != 1 && b != 6) begin
+        inject(b, 221, (b == 7) ? code_bit(100) : code_bit(b) | code_bit(90 + b));
+        inject(b, 223, (b == 7) ? code_bit(11) | code_bit(12) : code_bit(40 + b));
+      end
+    end
+    cycles(4);
+    @(core_step_done);
+    stage(0, 2, 220, random_key());
+    @(core_step_done);
+    stage(0, 2, 220, random_key());
+    stage(1, 0, 220, random_key());
+    @(core_step_done);
+    stage(0, 2, 220, random_key());
+    stage(1, 1, 220, random_key());
+    @(core_step_done);
+    stage(0, 2, 221, random_key());
+    @(core_step_done);
+    stage(0, 2, 222, random_key());
+    stage(1, 0, 222, random_key());
+    @(core_step_done);
+    stage(0, 2, 222, random_key());
+    stage(1, 1, 222, random_key());
+    @(core_step_done);
+    stage(0, 2, 223, random_key());
+    @(core_step_done);
+    stage(0, 2, 222, random_key());
+    cycles(12);
+    expect_register(REG_CNT_UNCORRECTABLE, 16'd23, "uncorrectable errors of up to seven banks in one cycle");
+    expect_register(REG_CNT_CORRECTED, 16'd23, "corrected errors of up to seven banks in one cycle");
+    check_counters();
   endtask
 
   // RESULT CODES AND THEIR ORDER
@@ -779,6 +938,105 @@
     // Case 6 of the protocol models
     removed_bank_under_load(1, 3);
     check_counters();
+
+    // EVERY TABLE MIGRATES ONCE
+    // The status read lands one cycle before, in or after the cycle that follows each flip.
+    quiet();
+    for (int t = 0; t < TABLES; t++) begin
+      migrate_table_once(t, t % 3 - 1);
+    end
+    if (flip_reads_drain == 0 || flip_reads_idle == 0) begin
+      fail($sformatf("status reads around the flips found drain %0d times and idle %0d times; they did not meet the flips", flip_reads_drain, flip_reads_idle));
+    end
+    check_counters();
+  endtask
+
+  localparam int STATUS_READ_CYCLES = 27;
+  localparam int FLIP_CYCLES        = 9;
+
+  int flip_reads_drain = 0;
+  int flip_reads_idle  = 0;
+
+  // Migrates way 0 of a table that is frozen on port 0 and has no update in the path. The
+  // last copy read is placed so that a read of MIG_STATUS reaches the core in the cycle
+  // after the flip, moved by offset cycles. The read must find the engine in copy, drain or
+  // idle, and nothing else.
+  task automatic migrate_with_status_read(int table_id, int dst, int offset);
+    logic [15:0] value;
+    int          code;
+    int          read_cycle;
+    int          idle_cycle;
+    start_migration(table_id, 0, dst, code);
+    if (code != CODE_DONE) begin
+      fail($sformatf("MIGRATE(%0d, 0, %0d) rejected with code %0d", table_id, dst, code));
+      return;
+    end
+    while (model.pointer < ROWS - 1) begin
+      offer_idle(min_of(64, ROWS - 1 - model.pointer));
+      cycles(6);
+    end
+    check_pointer(ROWS - 1);
+    ring_cycles(8);
+
+    // A read request pushed right after a ring step reaches the core STATUS_READ_CYCLES
+    // later, and a single idle cycle of src presented in cycle p gives the flip at the
+    // end of cycle p+FLIP_CYCLES-1.
+    @(ring_step_done);
+    read_cycle = core_cycle + STATUS_READ_CYCLES;
+    idle_cycle = read_cycle - FLIP_CYCLES + offset;
+    fork
+      begin
+        while (core_cycle < idle_cycle - 1) begin
+          @(core_step_done);
+        end
+        frozen_table[0] = -1;
+        @(core_step_done);
+        frozen_table[0] = table_id;
+      end
+      ring_read(REG_MIG_STATUS, value, 1'b0);
+    join
+    if (model.trace) $display("bench: MIG_STATUS %h read around the flip of table %0d, offset %0d", value, table_id, offset);
+    if (!(value[11:9] inside {3'(ENGINE_COPY), 3'(ENGINE_DRAIN), 3'(ENGINE_IDLE)}) || value[8:0] < 9'(ROWS - 1)) begin
+      fail($sformatf("MIG_STATUS %h read at the end of the migration of table %0d, expected state copy, drain or idle with the pointer at 255 or 256 (interface note, section Register map)",
+                     value, table_id));
+    end
+    if (value[11:9] == 3'(ENGINE_DRAIN)) begin
+      flip_reads_drain++;
+    end
+    if (value[11:9] == 3'(ENGINE_IDLE)) begin
+      flip_reads_idle++;
+    end
+    wait_engine_idle();
+  endtask
+
+  // Migrates way 0 of a table, mapping it to a bank of its own first when it names none
+  task automatic migrate_table_once(int table_id, int offset);
+    int src;
+    int dst;
+    bit mapped_here;
+    mapped_here = (model.active_bank_of(table_id, 0) == 15);
+    if (mapped_here) begin
+      wait_free_bank(src);
+      map_table(table_id, slots_of(src));
+      fill_table(table_id, 0, 15);
+      drain_updates();
+    end
+    src = model.active_bank_of(table_id, 0);
+    wait_free_bank(dst, src);
+    frozen_table[0] = table_id;
+    cycles(4);
+    migrate_with_status_read(table_id, dst, offset);
+    frozen_table[0] = -1;
+    for (int version = 0; version < 2; version++) begin
+      expect_register(desc_address(table_id, version, 0), {model.desc[table_id][version][3], model.desc[table_id][version][2],
+                      model.desc[table_id][version][1], 4'(dst)}, $sformatf("version %0d of table %0d after its migration", version, table_id));
+    end
+    expect_register(REG_OWNED, owned_mask(), $sformatf("OWNED after the migration of table %0d", table_id));
+    sweep_rows(table_id, 0, 15);
+    if (mapped_here) begin
+      write_inactive(table_id, 32'hFFFF_FFFF);
+      flip(table_id);
+    end
   endtask
 
   // RING PROTOCOL
@@ -993,6 +1251,35 @@
     cycles(12);
   endtask
 
+  // Updates of rows 40 to 43 of way 0 wait in the issue window while the table is looked up in
+  // every cycle, and the table is flipped between two equal versions meanwhile.
+  task automatic flip_with_writes_waiting(int table_id);
+    logic [95:0] keys [4];
+    frozen_table[0] = table_id;
+    cycles(4);
+    for (int i = 0; i < 4; i++) begin
+      keys[i] = random_key();
+      push_update(table_id, 0, 40 + i, keys[i], random_action());
+    end
+    while (update_queue.size() > 0) begin
+      cycles(1);
+    end
+    cycles(6);
+    if (!model.table_in_update_path(table_id)) begin
+      fail("the updates of the busy table did not wait in the issue window; the case was not produced");
+    end
+    write_expect(REG_COMMAND, flip_command(table_id), CODE_DONE, "FLIP with single writes of the table waiting");
+    wait_engine_idle();
+    cycles(20);
+    frozen_table[0] = -1;
+    cycles(10);
+    for (int i = 0; i < 4; i++) begin
+      @(core_step_done);
+      stage(0, table_id, 40 + i, keys[i]);
+    end
+    cycles(12);
+  endtask
+
   // HANDOVER, UPDATES AROUND A MIGRATION, DRAIN AND CLEAR
   task automatic test_handover();
     logic [15:0] value;
@@ -1173,11 +1460,20 @@
     phase("M1");
     removed_bank_under_load(5, 3);
     check_counters();
+
+    // A FLIP WHILE SINGLE WRITES OF THE TABLE WAIT
+    // Four updates of a table looked up in every cycle fill the issue window, and a FLIP
+    // between two equal versions drains the table. None of them is a double write, so each
+    // must still reach its bank once the table leaves a cycle free.
+    phase("FLIP WITH WAITING WRITES");
+    flip_with_writes_waiting(0);
+    check_counters();
   endtask
 
   // UPDATE PORT UNDER LOAD
   task automatic test_update_load();
     logic [95:0] key;
+    logic [23:0] action;
     logic [95:0] keys [8];
     int          accepted_before;
     int          offered_before;
@@ -1274,6 +1570,56 @@
     quiet();
     flip(4);
     sweep_rows(4, 0, 15);
+    quiet();
+    check_counters();
+
+    // EVERY WAY OF EVERY TABLE IN A LOW AND IN A HIGH BANK
+    // One table at a time names all eight banks, way w in bank w and then in bank w+4 modulo
+    // 8. The ways in banks 4 to 7 are written first, so that a write to bank b below 4 that
+    // also reached bank b+4 would overwrite an entry that is looked up afterwards.
+    for (int t = 0; t < TABLES; t++) begin
+      bit named;
+      named = 1'b0;
+      for (int b = 0; b < BANKS_IN_BENCH; b++) begin
+        named |= model.table_names(t, b);
+      end
+      if (named) begin
+        write_inactive(t, 32'hFFFF_FFFF);
+        flip(t);
+      end
+    end
+    for (int t = 0; t < TABLES; t++) begin
+      for (int shift = 0; shift < 8; shift += 4) begin
+        logic [31:0] slots;
+        for (int w = 0; w < WAYS; w++) begin
+          slots[4 * w +: 4] = 4'((w + shift) % BANKS_IN_BENCH);
+        end
+        for (int b = 0; b < BANKS_IN_BENCH; b++) begin
+          wait_bank_clean(b);
+        end
+        map_table(t, slots);
+        for (int high = 1; high >= 0; high--) begin
+          for (int w = 0; w < WAYS; w++) begin
+            if ((model.active_bank_of(t, w) >= 4) == bit'(high)) begin
+              push_update(t, w, 7, random_key(), random_action());
+              push_update(t, w, 200, random_key(), random_action());
+            end
+          end
+        end
+        drain_updates();
+        for (int w = 0; w < WAYS; w++) begin
+          void'(model.stored_entry(t, w, 7, key, action));
+          @(core_step_done);
+          stage(0, t, 7, key);
+          void'(model.stored_entry(t, w, 200, key, action));
+          @(core_step_done);
+          stage(0, t, 200, key);
+        end
+        cycles(12);
+        write_inactive(t, 32'hFFFF_FFFF);
+        flip(t);
+      end
+    end
     quiet();
     check_counters();
   endtask
