@@ -63,3 +63,11 @@ the slow and the fast corner (each written with one corner loaded and
 without the drivers of the block's own constraints), the final netlist,
 the SPEF and the functional-mode constraints. Figures in these views that
 rest on the SRAM's typical-only timing view are estimates.
+
+The timing models cannot carry the constraints' exceptions that end on a
+clock or on cells: the 1.0 ns bounds of the register crossing and of the
+reset inputs. The crossing lies inside the block and needs no arc. The
+reset inputs ``rst_n`` and ``ring_rst_n`` appear with a setup arc into the
+first stage of their synchronizer and no hold arc, so a top level times
+them as inputs of their clocks, which is tighter than the block's own
+1.0 ns bound.
