@@ -315,3 +315,13 @@ xcheck-rtl: $(DFT_CELLS)
 
 xcheck-netlist: $(DFT_CELLS)
 	@$(call run_xcheck,netlist,$(XCHECK_OUT)/netlist,$(DFT_NETLIST) $(DFT_MODELS))
+
+# BANK COUNTS 7 AND 9
+# Bench runs on copies of the package with the four-state simulator, outside sign-off. The
+# bad-input case in tests/cases/banks gives the copy another count than the bench.
+.PHONY: banks-test banks-cases
+banks-test:
+	BANKS_SIMULATE='$(SIM_FOUR_STATE)' tests/banks/run.sh
+
+banks-cases:
+	BANKS_SIMULATE='$(SIM_FOUR_STATE)' sh tests/cases/banks/run.sh

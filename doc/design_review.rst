@@ -52,8 +52,8 @@ or a limit fails, and low where only a check is weakened.
      - A bank is named once per version and only in the same slot in both
        versions. Bank numbers and dst 15 are checked, each with its own
        result code.
-     - ``migrate_cmds`` at BANKS 8, and a short simulation at BANKS 7 and 9
-       outside sign-off (not built yet)
+     - ``migrate_cmds`` at BANKS 8, and ``migrate_cmds``, ``handover`` and
+       ``random`` (seed 1) at BANKS 7 and 9 outside sign-off
    * - R4
      - Two requests back to back to one node: the second arrives while the
        crossing is busy, and a reply inserted into the next free slot

@@ -1285,8 +1285,14 @@ seen at the pins with the clocks of this plan:
   with a core reset during copy reads of that bank passes with and without
   it.
 
-``BANKS`` of 7 and 9 is to be checked by a short simulation outside
-sign-off, since the sign-off testbench does not override parameters. That
-simulation is not built yet. Separate
-project scripts run a scan shift simulation through every chain and a short
+The sign-off runs do not override parameters, so ``BANKS`` of 7 and 9 is
+checked by a short simulation outside sign-off. For each count the
+testbench is built against a copy of the package with that ``BANKS`` and
+with its own bank count set to match, and it runs ``migrate_cmds``,
+``handover`` and ``random`` with seed 1. The bad bank numbers of these runs
+start at ``BANKS``, and ``CONFIG`` and ``CLEAN`` are expected at the same
+count, so every result code and its check order is exercised at 7 and 9
+banks as well. The other runs are made at 8 banks only, since several of
+them map bank 7 or give one table eight distinct banks. Separate project
+scripts run a scan shift simulation through every chain and a short
 four-state simulation in which no control output is unknown after reset.

@@ -28,7 +28,11 @@ step() {
 # FUNCTION
 step bench signoff run signoff/tre.toml -j 8 --out build/signoff/ci_function --only lock,design,bench,mutants,coverage
 
+# BANK COUNTS 7 AND 9
+step banks make banks-test
+
 # OWN CHECKS ON BAD INPUTS
+step banks_cases make banks-cases
 step withdrawn_cases sh tests/cases/withdrawn/run.sh
 step floorplan_cases sh tests/cases/floorplan/run.sh
 

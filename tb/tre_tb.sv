@@ -101,7 +101,13 @@ module tre_tb;
     .scan_out        (scan_out)
   );
 
+  // The sign-off runs always take 8. BENCH_BANKS is set only by the short runs at 7 and 9
+  // banks, which build the RTL with a package copy of the same bank count.
+`ifdef BENCH_BANKS
+  localparam int BANKS_IN_BENCH = `BENCH_BANKS;
+`else
   localparam int BANKS_IN_BENCH = 8;
+`endif
 
   // MODELS
   tre_model      model;
@@ -893,6 +899,10 @@ module tre_tb;
     return mask;
   endfunction
 
+  function automatic logic [15:0] all_banks_mask();
+    return 16'((1 << BANKS_IN_BENCH) - 1);
+  endfunction
+
   function automatic logic [31:0] slots_of(int way0, int way1 = 15, int way2 = 15, int way3 = 15);
     return {16'hFFFF, 4'(way3), 4'(way2), 4'(way1), 4'(way0)};
   endfunction
@@ -937,7 +947,7 @@ module tre_tb;
 
   // RUN
   initial begin
-    model = new(8);
+    model = new(BANKS_IN_BENCH);
     ring_model = new();
     for (int t = 0; t < TABLES; t++) begin
       new_version_from[t] = 1 << 30;

@@ -341,7 +341,7 @@
     while (core_cycle < model.reset_end_cycle + 262) begin
       cycles(1);
     end
-    expect_register(REG_CLEAN, 16'h00FF, "clean mask from cycle 257 after reset");
+    expect_register(REG_CLEAN, all_banks_mask(), "clean mask from cycle 257 after reset");
 
     // The same bank mapped again holds none of the old entries
     map_table(0, slots_of(0));
@@ -429,7 +429,7 @@
     while (core_cycle < model.reset_end_cycle + 262) begin
       cycles(1);
     end
-    expect_register(REG_CLEAN, 16'h00FF, "clean mask after the third reset");
+    expect_register(REG_CLEAN, all_banks_mask(), "clean mask after the third reset");
     map_table(2, slots_of(6));
     map_table(3, slots_of(5));
     for (int r = 0; r < 16; r++) begin
@@ -850,8 +850,8 @@
     expect_register(REG_OWNED, 16'h000F, "OWNED after bank 4 was removed");
 
     // CHECK ORDER
-    write_expect(desc_address(3, 0, 0), 16'hFF88, CODE_ACTIVE_VERSION, "active version before bad bank");
-    write_expect(desc_address(3, 1, 0), 16'hF558, CODE_BAD_BANK, "bad bank before bank twice");
+    write_expect(desc_address(3, 0, 0), {8'hFF, 4'(BANKS_IN_BENCH), 4'(BANKS_IN_BENCH)}, CODE_ACTIVE_VERSION, "active version before bad bank");
+    write_expect(desc_address(3, 1, 0), {8'hF5, 4'h5, 4'(BANKS_IN_BENCH)}, CODE_BAD_BANK, "bad bank before bank twice");
     write_expect(desc_address(3, 1, 0), 16'hFF00, CODE_BANK_TWICE, "bank twice before bank owned");
     write_expect(desc_address(0, int'(!model.active[0]), 0), 16'hF201, CODE_SLOT_MOVED, "slot moved before bank owned");
     write_expect(desc_address(3, 1, 0), 16'hFF40, CODE_BANK_OWNED, "bank owned before bank not clean");
@@ -908,7 +908,7 @@
     write_expect(REG_COMMAND, flip_command(2), CODE_TABLE_BUSY, "FLIP of the migrating table");
     write_expect(desc_address(2, int'(!model.active[2]), 0), 16'hFFF3, CODE_TABLE_BUSY, "descriptor write to the migrating table");
     write_expect(desc_address(2, int'(model.active[2]), 0), 16'hFFF3, CODE_ACTIVE_VERSION, "write to the active version of the migrating table");
-    write_expect(desc_address(2, int'(!model.active[2]), 0), 16'hFFF8, CODE_TABLE_BUSY, "table busy before bad bank");
+    write_expect(desc_address(2, int'(!model.active[2]), 0), {12'hFFF, 4'(BANKS_IN_BENCH)}, CODE_TABLE_BUSY, "table busy before bad bank");
     write_expect(REG_COMMAND, migrate_command(0, 0, 6), CODE_ENGINE_BUSY, "MIGRATE during a migration");
     write_expect(REG_COMMAND, migrate_command(2, 0, 6), CODE_ENGINE_BUSY, "engine busy before versions differ");
     write_expect(REG_COMMAND, flip_command(1), CODE_ENGINE_BUSY, "FLIP of another table during a migration");
@@ -933,7 +933,7 @@
     expect_register(REG_ACTIVE, {13'b0, model.active[2], model.active[1], model.active[0]}, "ACTIVE after FLIP of equal versions");
     sweep_rows(1, 0, 15);
     wait_bank_clean(3);
-    expect_register(REG_CLEAN, 16'h00D8, "CLEAN after the source was cleared");
+    expect_register(REG_CLEAN, all_banks_mask() & ~16'h0027, "CLEAN after the source was cleared");
 
     // Case 6 of the protocol models
     removed_bank_under_load(1, 3);
