@@ -252,13 +252,14 @@ equiv-final: $(STAMPS)/final.done
 # in the final netlist and GDS. Each check runs even when an earlier one failed, and any
 # failure fails the target.
 SIGNOFF_CHECKS ?= scan-test xcheck withdrawn-final
+SIGNOFF_ARGS   ?=
 
 .PHONY: signoff withdrawn-final
 signoff:
 	rm -rf $(FLOW_BUILD) $(PLATFORM_COPY) $(VIEWS)
 	$(MAKE) --no-print-directory gds views picture reports
 	@failed=0; \
-	signoff run signoff/tre.toml -j $(THREADS) || failed=1; \
+	signoff run signoff/tre.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; failed=1; }; \
