@@ -86,6 +86,16 @@ before the tree). Area is the standard-cell area without macros.
      - 0
      - 5,788
 
+   * - mutant cases, make signoff (`Fourth whole sign-off run`_)
+     - GDS
+     - 38,314
+     - +87.2
+     - 0
+     - +7.8
+     - 274
+     - 0
+     - 5,788
+
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst
 .. include:: first_routed.rst
@@ -94,3 +104,4 @@ before the tree). Area is the standard-cell area without macros.
 .. include:: signoff_second.rst
 .. include:: signoff_third.rst
 .. include:: mutants.rst
+.. include:: signoff_fourth.rst
