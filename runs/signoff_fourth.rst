@@ -37,3 +37,7 @@ The figures were written to the runs folder with ``--record`` and equal
 those of the second and third runs, since the layout is the same. Nothing
 is pending. The two surviving mutants and the reasons they cannot be seen
 at the pins are in the specification, section Verification plan.
+
+The sign-off command with its release bars (``--release``) on the same
+build, in a folder of its own, also ended ``SIGNOFF PASS tre: 29 passed``,
+with the same checks not applicable and the recorded figures compared.
