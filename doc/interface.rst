@@ -409,7 +409,8 @@ Core reset alone
   once. The clean mask reads all ones from cycle 257. Until a bank is clean,
   no descriptor write or command can name it.
 - Counters, the contention flag, the result code, the migration state and
-  pointer are reset to the values in the register map.
+  pointer, and in release 1.1 ``ERR_LOG``, are reset to the values in the
+  register map.
 - The ring keeps running. A register access that the ring node has handed
   to the core and that was not completed before the reset is executed once
   after it, on the reset state. The node answers busy to new requests until
@@ -426,6 +427,7 @@ Ring reset alone
 - The core keeps running: lookups, updates, a migration and the clear
   engine carry on. A register access already handed to the core completes
   there, and its read data is discarded.
+- In release 1.1, ``ERR_LOG`` keeps its value and goes on logging.
 
 First cycle after each reset
 ----------------------------
@@ -453,6 +455,12 @@ First cycle after each reset
      - status error (empty read buffer, no read outstanding)
    * - write or read request, after ring reset
      - status done, since the crossing is idle after the 4-cycle reset
+   * - read of ``ERR_LOG`` executed in cycle 1 after core reset (release
+       1.1)
+     - 0x0000, since no lookup can reach its event cycle before cycle 7
+   * - read of ``ERR_LOG``, first access after ring reset alone (release
+       1.1)
+     - the value it held before the ring reset, or a later error's
 
 
 Register ring
@@ -692,13 +700,90 @@ to them, or to read-only registers, are ignored.
      - rw
      - 0x0000
      - updates dropped because their way names no bank
+   * - 0x2C
+     - ``ERR_LOG``
+     - rw
+     - 0x0000
+     - release 1.1 only (section Error location register): 15 valid, 14
+       more, 11:8 bank, 7:0 row of the first uncorrectable error; 13:12
+       read 0. A write of any value clears it. Release 1.0 reads 0 here.
 
 The four counters are 16 bits wide and stop at 0xFFFF. A write of any value
 clears a counter. In a cycle in which several banks report an error, the
 counter adds their number. ``CLEAN`` and ``OWNED`` use bits ``BANKS``-1 to 0.
+
+Each counter takes the events of one cycle, its event cycle, and adds them
+at the end of the next cycle. The event cycle of an error counted by
+``CNT_CORRECTED`` or ``CNT_UNCORRECTABLE`` is t+6 for a lookup presented in
+cycle t (its L5 cycle, plan section Lookup pipeline); that of a contention
+is t+2; that of a dropped update is the cycle in which it leaves U1 (plan
+section Update path). A clearing write is executed in some core cycle a
+(section Register crossing) and clears at the end of a. It meets the
+events of cycle a-1, whose addition falls on that same edge: the clear
+wins and they are lost. Events of cycle a are added to the cleared count
+at the end of a+1. For the error counters this means: a clearing write in
+cycle a takes off the errors of lookups presented up to cycle a-7 and
+counts those of lookups presented from cycle a-6 on. The same holds in
+release 1.0.
 A bank is owned from the write or command that names it until the write or
 flip that leaves no version naming it. It is clean from the end of its clear
 until it is named again.
+
+Error location register
+-----------------------
+
+Release 1.1 adds ``ERR_LOG`` at 0x2C, so that software that sees
+``CNT_UNCORRECTABLE`` rise can find the damaged entry and rewrite it
+through the update port. Release 1.0 has no such register and reads 0
+there, like any unlisted address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - bits
+     - field
+     - meaning
+   * - 15
+     - valid
+     - an uncorrectable error was logged since the last clear or core reset
+   * - 14
+     - more
+     - a further uncorrectable error arrived while valid was 1, or several
+       banks reported one in the cycle that was logged
+   * - 13:12
+     - (none)
+     - read 0
+   * - 11:8
+     - bank
+     - bank of the logged error, 0 to ``BANKS``-1
+   * - 7:0
+     - row
+     - row of the logged error, the row that the lookup read in that bank
+
+- The events are those that ``CNT_UNCORRECTABLE`` counts: a lookup read
+  whose codeword has an uncorrectable error, in the bank that its table's
+  way named. Copy reads of a migration and clear writes are not logged.
+- The error of a lookup presented in cycle t is logged at the end of cycle
+  t+6, its event cycle, so ``ERR_LOG`` holds it from cycle t+7, the cycle of
+  its result. ``CNT_UNCORRECTABLE`` counts it one cycle later.
+- While valid is 0, the first cycle with an error loads valid 1, the bank
+  and the row. When several banks report an error in that cycle, the
+  lowest-numbered bank is logged with its row, and more is set.
+- While valid is 1, later errors change nothing but more, which they set.
+  Bank and row stay those of the first error.
+- A write of any value, executed in core cycle a, clears the register at
+  the end of a. An error in that same cycle a is kept: the register ends
+  the cycle holding that error as the first after the clear (valid 1, more
+  0 unless several banks reported one in cycle a). Errors of earlier cycles
+  are cleared with the register. With the counters' rule above, a clearing
+  write in cycle a therefore removes, from ``ERR_LOG`` as from
+  ``CNT_UNCORRECTABLE``, exactly the errors of lookups presented up to cycle
+  a-7.
+- A core reset clears it (valid, more, bank and row all 0). A ring reset
+  alone leaves it. A read returns the value held in the cycle in which the
+  core executes the read, through the same crossing and read buffer as
+  every other register.
 
 Result codes
 ------------

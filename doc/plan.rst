@@ -474,6 +474,40 @@ the core synchronizer takes about 3 ns more. A core reset of 32 ns covers
 that.
 
 
+Error location register (release 1.1)
+=====================================
+
+Release 1.1 adds ``ERR_LOG`` (interface note, section Error location
+register) as a functional ECO on the routed layout of release 1.0. The RTL
+of release 1.0 stays as frozen (section RTL freeze); the change is a patch
+that the build applies to a copy, and everything below describes the
+patched copy.
+
+- A new unit ``tre_err_log`` carries the row of each lookup port from L2 to
+  L5: three registers of eight bits for each port (L3, L4 and L5), loaded in
+  every cycle from ``l2_row``, with no reset and no clock gate. A bank reads
+  the row of its lookup port in L3, so in the cycle in which ``l5_valid``,
+  ``l5_port`` and ``l5_uncorrectable`` of a bank are valid (t+6), the L5 row
+  register of port ``l5_port`` holds the row that bank read.
+- In that cycle the unit takes the banks with ``l5_valid`` and
+  ``l5_uncorrectable``, picks the lowest-numbered, and loads valid, more,
+  bank and row by the rules of the interface note. The register has a
+  synchronous reset from the core reset, like the counters, and no clock
+  gate. It sits with the register block at the east end; the error flags
+  reach it across the spine in the same cycle as they reach the counters'
+  adder.
+- ``tre_regs`` decodes 0x2C: a write gives the unit a clear strobe in the
+  cycle the access is executed, and a read selects the register into the
+  read data, which the crossing holds as for every other register.
+- Registers: 48 for the rows and 14 for ``ERR_LOG``. All are scan flops in
+  the existing chains.
+- With ``BANKS`` of 7 or 9 the bank field still holds every bank number
+  (four bits).
+
+A lookup whose port took no bank reads no row and reports no error, so the
+row registers may hold stale or unknown values then. They are read only with
+an error flag.
+
 Header bus
 ==========
 
