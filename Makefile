@@ -343,6 +343,33 @@ signoff:
 withdrawn-final:
 	python3 scripts/check_withdrawn.py $(BASE)/6_final.v $(BASE)/6_final.gds
 
+# RELEASE 1.1 SOURCES
+# The patches in eco/ apply, in the order listed, to a copy of the design, bench and
+# models, whose design description names the copy. The patched copy is synthesized like
+# the design, into a flow folder of its own. Release 1.0 is built from the sources as
+# they stand.
+ECO_BUILD   := build/eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_DESIGN  := $(ECO_BUILD)/design.json
+ECO_FLOW    := $(ECO_BUILD)/flow
+ECO_PATCHES := eco/rtl.patch
+ECO_INPUTS   = design.json $(sort $(wildcard rtl/* tb/* model/*.sv)) $(ECO_PATCHES) scripts/eco_design.py
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_DESIGN)
+$(STAMPS)/eco_src.sum: FORCE
+	$(call digest,eco_src,$(ECO_INPUTS))
+
+$(ECO_DESIGN): $(STAMPS)/eco_src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new
+	mv $@.new $@
+
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN) synth
+
 # CONTINUOUS INTEGRATION
 # Bench, mutants and coverage, the own checks on bad inputs, the flow through global placement with its
 # checks, equivalence of the placed netlist and the early sign-off on the placed DEF.
