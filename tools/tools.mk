@@ -63,7 +63,7 @@ endef
 # Views of the final layout in a session of one corner: $(1) corner, $(2) its Liberty files,
 # $(3) further settings (the abstract is written with the slow corner)
 define write_views
-	ODB_FILE=$(BASE)/6_final.odb SPEF_FILE=$(BASE)/6_final.spef SDC_FILE=$(VIEW_SDC)/$(notdir $(FUNC_SDC)) \
+	ODB_FILE=$(VIEW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_RESULTS)/6_final.spef SDC_FILE=$(VIEW_SDC)/$(notdir $(FUNC_SDC)) \
 	    LIB_FILES="$(2)" DESIGN_NAME=$(SYNTH_TOP) LIBRARY_NAME=$(SYNTH_TOP)_$(1) LIBERTY_FILE=$(VIEWS)/$(SYNTH_TOP)_$(1).lib $(3) \
 	    $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 \
 	    || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
@@ -73,7 +73,7 @@ endef
 # Constraints of one mode with the port budgets resolved on the final layout, in a session
 # of their own: $(1) mode, $(2) its copy without driving cells
 define write_constraints
-	ODB_FILE=$(BASE)/6_final.odb SPEF_FILE=$(BASE)/6_final.spef SDC_FILE=$(2) LIB_FILES="$(SLOW_LIBS)" \
+	ODB_FILE=$(VIEW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_RESULTS)/6_final.spef SDC_FILE=$(2) LIB_FILES="$(SLOW_LIBS)" \
 	    SDC_OUT=$(VIEWS)/$(SYNTH_TOP)_$(1).sdc \
 	    $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/flow/views.tcl > $(VIEW_LOGS)/$(1)_sdc.log 2>&1 \
 	    || { tail -20 $(VIEW_LOGS)/$(1)_sdc.log; exit 1; }
@@ -83,7 +83,7 @@ endef
 # Worst paths of the listed ports on the final layout at one corner, with the functional
 # constraints of the views: $(1) corner, $(2) its Liberty files, $(3) report
 define report_port_timing
-	ODB_FILE=$(BASE)/6_final.odb SPEF_FILE=$(BASE)/6_final.spef SDC_FILE=$(VIEW_SDC)/$(notdir $(FUNC_SDC)) \
+	ODB_FILE=$(VIEW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_RESULTS)/6_final.spef SDC_FILE=$(VIEW_SDC)/$(notdir $(FUNC_SDC)) \
 	    LIB_FILES="$(2)" CORNER=$(1) PORTS="$(VIEW_PORTS)" RESET_PORTS="$(VIEW_RESET_PORTS)" REPORT_FILE=$(3) \
 	    $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/flow/port_timing.tcl > $(basename $(3)).log 2>&1 \
 	    || { tail -20 $(basename $(3)).log; exit 1; }
