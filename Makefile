@@ -239,8 +239,11 @@ runs/tre_final_reports.txt: $(STAMPS)/final.done
 # constraints of both modes of the final layout. Each timing model is written in a session
 # with its own corner alone, since with several corners loaded the fast model takes the
 # slow clock-to-output. The models and constraints read copies of the constraints without
-# the input driving cells, which would otherwise be counted into every arc.
-VIEWS      := build/views
+# the input driving cells, which would otherwise be counted into every arc. Another layout's
+# views take VIEWS, VIEW_RESULTS and VIEW_STAMP (make eco-views).
+VIEWS        ?= build/views
+VIEW_RESULTS ?= $(BASE)
+VIEW_STAMP   ?= $(STAMPS)/gds.done
 VIEW_SDC   := $(VIEWS)/constraints
 VIEW_LOGS  := $(VIEWS)/logs
 FUNC_SDC   := constraints/tre_func.sdc
@@ -250,14 +253,14 @@ FAST_LIBS   = $(subst _SS_nldm_,_FF_nldm_,$(SYNTH_LIBS)) $(MACRO_LIBS)
 
 .PHONY: views views-read views-cases
 views: $(VIEWS)/views.done
-$(VIEWS)/views.done: $(STAMPS)/gds.done flow/views.tcl $(SDC_FILES)
+$(VIEWS)/views.done: $(VIEW_STAMP) flow/views.tcl $(SDC_FILES)
 	rm -rf $(VIEWS) && mkdir -p $(VIEW_SDC) $(VIEW_LOGS)
 	for file in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEW_SDC)/$$(basename $$file) || exit 1; done
 	@test -s $(VIEW_SDC)/$(notdir $(FUNC_SDC)) && test -s $(VIEW_SDC)/$(notdir $(SHIFT_SDC))
 	@if grep -l set_driving_cell $(VIEW_SDC)/*.sdc; then echo "views: driving cells left in the constraints copy"; exit 1; fi
-	cp $(BASE)/6_final.gds $(VIEWS)/$(SYNTH_TOP).gds
-	cp $(BASE)/6_final.v $(VIEWS)/$(SYNTH_TOP).v
-	cp $(BASE)/6_final.spef $(VIEWS)/$(SYNTH_TOP).spef
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/$(SYNTH_TOP).gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/$(SYNTH_TOP).v
+	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/$(SYNTH_TOP).spef
 	$(call write_views,slow,$(SLOW_LIBS),LEF_FILE=$(VIEWS)/$(SYNTH_TOP).lef)
 	@test -s $(VIEWS)/$(SYNTH_TOP).lef
 	$(call write_views,fast,$(FAST_LIBS))
@@ -280,7 +283,7 @@ views-read: $(VIEWS)/views.done flow/port_timing.tcl
 	rm -rf $(VIEW_READ) && mkdir -p $(VIEW_READ)
 	$(call report_port_timing,slow,$(SLOW_LIBS),$(VIEW_READ)/port_timing_slow.txt)
 	$(call report_port_timing,fast,$(FAST_LIBS),$(VIEW_READ)/port_timing_fast.txt)
-	python3 scripts/read_views.py --views $(VIEWS) --design $(SYNTH_TOP) --results $(BASE) \
+	python3 scripts/read_views.py --views $(VIEWS) --design $(SYNTH_TOP) --results $(VIEW_RESULTS) \
 	    --config flow/config.mk --names flow/names.tcl \
 	    --timing $(VIEW_READ)/port_timing_slow.txt --timing $(VIEW_READ)/port_timing_fast.txt \
 	    --out $(VIEWS)/read_views.txt
@@ -319,21 +322,23 @@ equiv-final: $(STAMPS)/final.done
 	@$(call run_equiv,final,$(BASE)/6_final.v)
 
 # SIGN-OFF
-# Every result again from nothing: platform copy, synthesis, layout to GDS and the views,
-# then the sign-off command on the whole configuration and the project's own checks of the
-# final layout, which the sign-off command does not make: the scan shift through every
-# chain, the four-state check of the control outputs after reset, the withdrawn macro in
-# the final netlist and GDS, and the hand-off views read against the layout. Each check runs
-# even when an earlier one failed, and any failure fails the target.
-SIGNOFF_CHECKS ?= scan-test xcheck withdrawn-final views-read
+# Every result again from nothing: platform copy, synthesis, release 1.0's layout to GDS
+# and its views, then the release 1.1 ECO on that database and its views. The sign-off
+# command runs on both configurations, one after the other, and then the project's own
+# checks of both final layouts, which the sign-off command does not make: the scan shift
+# through every chain, the four-state check of the control outputs after reset, the
+# withdrawn macro in the final netlist and GDS, and the hand-off views read against the
+# layout. Each check runs even when an earlier one failed, and any failure fails the target.
+SIGNOFF_CHECKS ?= scan-test xcheck withdrawn-final views-read eco-scan-test eco-xcheck eco-withdrawn eco-views-read
 SIGNOFF_ARGS   ?=
 
 .PHONY: signoff withdrawn-final
 signoff:
-	rm -rf $(FLOW_BUILD) $(PLATFORM_COPY) $(VIEWS)
-	$(MAKE) --no-print-directory gds views picture reports
+	rm -rf $(FLOW_BUILD) $(PLATFORM_COPY) $(VIEWS) $(ECO_BUILD)
+	$(MAKE) --no-print-directory gds views picture reports eco-gds eco-views eco-picture
 	@failed=0; \
 	signoff run signoff/tre.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/tre_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; failed=1; }; \
@@ -369,6 +374,95 @@ $(ECO_DESIGN): $(STAMPS)/eco_src.sum
 
 eco-synth: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_FLOW) DESIGN_JSON=$(ECO_DESIGN) synth
+
+# RELEASE 1.1 ECO
+# flow/eco.tcl on a copy of the routed release 1.0 database: the registers that the
+# patched netlist adds, with their logic, placed without moving a released cell, stitched
+# into a chain, repaired on the nets they touch, routed and filled. The stock final and
+# GDS steps then run on its database in the ECO's flow folder.
+ECO_RESULTS := $(ECO_FLOW)/results
+ECO_CELLS   := $(ECO_BUILD)/eco_cells.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/names.tcl flow/grt_prepare.tcl flow/hold_options.tcl flow/config.mk \
+               flow/final_prepare.tcl flow/final_report.tcl flow/clock_report.tcl flow/stage_report.tcl flow/write_def.tcl
+RELEASED_CHAINS := $(FLOW_BUILD)/reports/scan_chains.txt
+RELEASED_ORDER  := $(BASE)/scan_chains.txt
+CELL_LEFS    = $(wildcard $(PLATFORM_COPY)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_COPY)/lef/fakeram_256x64.lef
+
+.PHONY: eco eco-final eco-gds
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.sum: $(STAMPS)/final.done eco-synth FORCE
+	$(call digest,eco,$(BASE)/6_final.odb $(BASE)/6_final.sdc $(BASE)/1_synth.v $(ECO_RESULTS)/1_synth.v $(RELEASED_CHAINS) $(RELEASED_ORDER) \
+	    scripts/eco_cones.py $(ECO_SCRIPTS) tools/tools.mk)
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(STAMPS)/eco_final.done $(STAMPS)/eco_gds.done
+	python3 scripts/eco_cones.py --patched $(ECO_RESULTS)/1_synth.v --released $(BASE)/1_synth.v \
+	    --lef $(CELL_LEFS) --out $(ECO_CELLS)
+	cp $(BASE)/6_final.odb $(ECO_RESULTS)/5_0_eco_start.odb
+	cp $(BASE)/6_final.sdc $(ECO_RESULTS)/5_0_eco_start.sdc
+	$(call run_orfs,eco,$(ECO_FLOW)) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	    ECO_CELLS=$(ROOT)/$(ECO_CELLS) ECO_SCAN_REPORT=$(ROOT)/$(RELEASED_CHAINS) ECO_SCAN_ORDER=$(ROOT)/$(RELEASED_ORDER) \
+	    > $(ECO_FLOW)/eco.log 2>&1 || { tail -30 $(ECO_FLOW)/eco.log; exit 1; }
+	$(call write_defs,$(ECO_RESULTS)/5_route.odb)
+	@cat $(ECO_FLOW)/reports/eco.txt
+	@touch $@
+
+eco-final: $(STAMPS)/eco_final.done
+$(STAMPS)/eco_final.done: $(STAMPS)/eco.done
+	rm -f $(ECO_RESULTS)/6_*
+	$(call run_orfs,eco,$(ECO_FLOW)) do-finish
+	@cat $(ECO_FLOW)/reports/6_final_clock.txt $(ECO_FLOW)/reports/6_final_summary.txt
+	@touch $@
+
+eco-gds: $(STAMPS)/eco_gds.done
+$(STAMPS)/eco_gds.done: $(STAMPS)/eco_final.done
+	rm -f $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds
+	$(call run_orfs,eco,$(ECO_FLOW)) do-gds
+	@ls -l $(ECO_RESULTS)/6_final.gds
+	@touch $@
+
+# RELEASE 1.1 PICTURE
+# The ECO layout as release 1.0's picture, with the cells that the ECO added marked in red.
+# They are the components of its DEF that the released DEF lacks, fill aside.
+ECO_ADDED := $(ECO_BUILD)/added_cells.txt
+def_cells = grep -o '^ *- [^ ]* ' $(1) | awk '{print $$2}' | grep -v '^FILLER_' | sort
+
+.PHONY: eco-picture
+eco-picture: runs/tre_eco_layout.png
+runs/tre_eco_layout.png: $(STAMPS)/eco_final.done flow/picture.py
+	$(call def_cells,$(BASE)/6_final.def) > $(ECO_BUILD)/released_cells.txt
+	$(call def_cells,$(ECO_RESULTS)/6_final.def) > $(ECO_BUILD)/eco_layout_cells.txt
+	comm -13 $(ECO_BUILD)/released_cells.txt $(ECO_BUILD)/eco_layout_cells.txt > $(ECO_ADDED)
+	@echo "eco-picture: $$(wc -l < $(ECO_ADDED)) added cells marked"
+	DEF_FILE=$(ECO_RESULTS)/6_final.def MACRO_NAME=fakeram_256x64 IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 MARK_FILE=$(ECO_ADDED) \
+	    LEF_FILES="$(PLATFORM_COPY)/lef/fakeram_256x64.lef $(wildcard $(PLATFORM_COPY)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
+	    klayout -zz -r flow/picture.py > $(ECO_BUILD)/picture.log 2>&1 || { grep -v 'Invalid via' $(ECO_BUILD)/picture.log | tail -20; exit 1; }
+	@test $$(stat -c %s $@) -lt 204800 || { echo "picture: $@ is over 200 kB"; exit 1; }
+
+# RELEASE 1.1 CHECKS
+# The project's own checks of the ECO layout, as for release 1.0's: scan shift through
+# the chains with the new segment, the four-state check of the patched RTL and the ECO
+# netlist, the withdrawn macro, and the hand-off views written and read.
+ECO_VIEWS         := $(ECO_BUILD)/views
+ECO_VIEW_SETTINGS  = VIEWS=$(ECO_VIEWS) VIEW_RESULTS=$(ECO_RESULTS) VIEW_STAMP=$(STAMPS)/eco_gds.done
+
+.PHONY: eco-views eco-views-read eco-scan-test eco-xcheck eco-withdrawn
+eco-views: $(STAMPS)/eco_gds.done
+	$(MAKE) --no-print-directory views $(ECO_VIEW_SETTINGS)
+
+eco-views-read: eco-views
+	$(MAKE) --no-print-directory views-read $(ECO_VIEW_SETTINGS)
+
+eco-scan-test:
+	$(MAKE) --no-print-directory scan-test DFT_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_OUT=$(DFT_BUILD)/eco_scan \
+	    SCAN_REPORT=$(ECO_FLOW)/reports/scan_chains.txt SCAN_ORDER=$(ECO_RESULTS)/scan_chains.txt
+
+eco-xcheck: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory xcheck DESIGN_JSON=$(ECO_DESIGN) DFT_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    XCHECK_OUT=$(DFT_BUILD)/eco_xcheck
+
+eco-withdrawn:
+	python3 scripts/check_withdrawn.py $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds
 
 # CONTINUOUS INTEGRATION
 # Bench, mutants and coverage, the own checks on bad inputs, the flow through global placement with its
