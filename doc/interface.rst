@@ -460,7 +460,9 @@ First cycle after each reset
      - 0x0000, since no lookup can reach its event cycle before cycle 7
    * - read of ``ERR_LOG``, first access after ring reset alone (release
        1.1)
-     - the value it held before the ring reset, or a later error's
+     - the value it held before the ring reset, with more set by later
+       errors, or as cleared by a write that the node had already handed to
+       the core
 
 
 Register ring
@@ -784,6 +786,31 @@ there, like any unlisted address.
   alone leaves it. A read returns the value held in the cycle in which the
   core executes the read, through the same crossing and read buffer as
   every other register.
+
+Software finds the damaged entry as follows. It polls ``ERR_LOG`` rather
+than the counter, since the two are cleared by separate accesses and an
+error between those accesses is in one and not the other. When valid is 1,
+it reads the descriptors to find the table and way whose active version
+names the logged bank, rewrites that entry through the update port, waits
+until the write has been made (plan section Update path), and then clears
+``ERR_LOG``. More does not tell a second damaged row from the logged row
+read again, so a row that keeps being looked up sets more until it is
+rewritten.
+
+- The bank is the bank that the lookup read. A MIGRATE copies codewords
+  with their errors, so if the way moved after the error was logged, the
+  damaged codeword is now at the same row of the migration's dst
+  (``MIG_TARGET``) and the logged bank may be named by no table. Software
+  that finds the logged bank unowned takes table and way from ``MIG_TARGET``
+  when its src is the logged bank. Otherwise the log no longer locates the
+  entry, and the row is logged again when it is next looked up in its new
+  bank.
+- A write that the master repeats (section Register ring) clears the
+  register twice, and an error logged between the two executions is lost
+  from ``ERR_LOG``, as its count is from a repeated counter clear. It is
+  logged again at its row's next lookup.
+- Release 1.0 reads 0 at 0x2C, the same as an empty log in 1.1. ``CONFIG``
+  does not tell the releases apart.
 
 Result codes
 ------------

@@ -506,7 +506,49 @@ patched copy.
 
 A lookup whose port took no bank reads no row and reports no error, so the
 row registers may hold stale or unknown values then. They are read only with
-an error flag.
+an error flag. At eight banks the top bit of the bank field is always 0; its
+register is kept, as synthesis keeps it, so that the patch is the same for 7
+to 9 banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 18 22
+
+   * - signal
+     - width
+     - from
+     - to
+     - cycle
+   * - ``l2_row``
+     - 2x8
+     - ``tre_bcast``
+     - ``tre_err_log`` (L3 row registers)
+     - reg, t+3
+   * - ``l5_valid``, ``l5_port``, ``l5_uncorrectable``
+     - BANKS each
+     - ``tre_bank``
+     - ``tre_err_log``
+     - t+6
+   * - ``err_log_clear``
+     - 1
+     - ``tre_regs``
+     - ``tre_err_log``
+     - comb, in the access cycle
+   * - ``err_log``
+     - 16
+     - ``tre_err_log``
+     - ``tre_regs`` (read data)
+     - reg
+
+In the layout the new logic hangs off the released registers through one
+buffer each, placed beside the register, so a released net gains one load
+and no long wire, and the L3 path from ``l2_row`` to the macro address pins
+keeps its timing. The logging path runs in cycle t+6 from the banks' L5
+registers across the spine to the register block, as the counters' error
+flags do before their count register. The 62 new registers are appended to
+one of the seven ``clk`` chains, never to the ``ring_clk`` chain, and their
+clocks come from leaves of the released tree that drive registers only. The
+runs record (Release 1.1 ECO) gives the chain, the leaves and the timing.
 
 Header bus
 ==========

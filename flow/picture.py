@@ -18,22 +18,29 @@ for lef in os.environ["LEF_FILES"].split():
         sizes[name] = (round(float(width) / design.dbu), round(float(height) / design.dbu))
 
 # Outlines of the SRAMs and of the logic cells, from their placements. Fill, decap and
-# tap cells are left out.
+# tap cells are left out. Cells named in MARK_FILE, if it is given, are marked.
 macro = os.environ["MACRO_NAME"]
-placements = {"macro": [], "cell": []}
+marked_names = set()
+if os.environ.get("MARK_FILE"):
+    marked_names = set(open(os.environ["MARK_FILE"]).read().split())
+placements = {"macro": [], "cell": [], "marked": []}
 with open(os.environ["DEF_FILE"]) as lines:
     for line in lines:
-        found = re.match(r"\s*- \S+ (\S+) \+ (?:FIXED|PLACED|FIRM) \( (\d+) (\d+) \) (\S+)", line)
-        if found and not re.match(r"(FILLER|DECAP|TAPCELL)", found[1]):
-            width, height = sizes[found[1]]
-            x, y = int(found[2]), int(found[3])
-            if found[4] in ("E", "W", "FE", "FW"):
+        found = re.match(r"\s*- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM) \( (\d+) (\d+) \) (\S+)", line)
+        if found and not re.match(r"(FILLER|DECAP|TAPCELL)", found[2]):
+            width, height = sizes[found[2]]
+            x, y = int(found[3]), int(found[4])
+            if found[5] in ("E", "W", "FE", "FW"):
                 width, height = height, width
-            placements["macro" if found[1] == macro else "cell"].append(pya.Box(x, y, x + width, y + height))
+            placements["macro" if found[2] == macro else "cell"].append(pya.Box(x, y, x + width, y + height))
+            if found[1] in marked_names:
+                placements["marked"].append(pya.Box(x, y, x + width, y + height))
         elif line.startswith("END COMPONENTS"):
             break
 if not placements["macro"]:
     raise SystemExit(f"picture: no {macro} in {os.environ['DEF_FILE']}")
+if len(placements["marked"]) != len(marked_names):
+    raise SystemExit(f"picture: {len(marked_names)} cells to mark, {len(placements['marked'])} found")
 
 # PICTURE LAYOUT
 # Signal layers M1 to M7, the logic cells, the SRAM outlines and the die
@@ -53,6 +60,11 @@ for box in placements["cell"]:
     canvas.shapes(cells).insert(box)
 die = picture.layer(101, 0)
 canvas.shapes(die).insert(top.bbox())
+# Marked cells are drawn 1.5 um larger all round, so that a single cell shows
+marked = picture.layer(102, 0)
+grow = round(1.5 / design.dbu)
+for box in placements["marked"]:
+    canvas.shapes(marked).insert(box.enlarged(grow, grow))
 
 # STYLE
 # Pale tints for the routing, one a layer, then the cells in grey and the SRAM outlines.
@@ -80,6 +92,8 @@ for (name, index), tint in zip(signal.items(), tints):
 add_layer(99, 0x8c8c8c, 0x8c8c8c, 0)
 add_layer(101, 0xffffff, 0x202020, 1)
 add_layer(100, 0x000000, 0x000000, 1, 2)
+if placements["marked"]:
+    add_layer(102, 0xe0301e, 0xa01010, 0)
 
 view.max_hier()
 view.zoom_fit()

@@ -28,6 +28,11 @@ step() {
 # FUNCTION
 step bench signoff run signoff/tre.toml -j 8 --out build/signoff/ci_function --only lock,design,bench,mutants,coverage
 
+# RELEASE 1.1 BENCH
+# The patched copy of design, bench and model, with the bench runs of its own configuration
+step eco_src make eco-src
+step eco_bench signoff run signoff/tre_eco.toml -j 8 --out build/signoff/ci_eco_function --only lock,design,bench
+
 # BANK COUNTS 7 AND 9
 step banks make banks-test
 
