@@ -208,6 +208,7 @@ runs/tre_layout.png: $(STAMPS)/final.done flow/picture.py
 	DEF_FILE=$(BASE)/6_final.def MACRO_NAME=fakeram_256x64 IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
 	    LEF_FILES="$(PLATFORM_COPY)/lef/fakeram_256x64.lef $(wildcard $(PLATFORM_COPY)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
 	    klayout -zz -r flow/picture.py > $(FLOW_BUILD)/picture.log 2>&1 || { grep -v 'Invalid via' $(FLOW_BUILD)/picture.log | tail -20; exit 1; }
+	@test -f $@ || { echo "picture: no image written, see $(FLOW_BUILD)/picture.log"; exit 1; }
 	@test $$(stat -c %s $@) -lt 204800 || { echo "picture: $@ is over 200 kB"; exit 1; }
 	@echo "picture: $@"
 
@@ -425,11 +426,13 @@ $(STAMPS)/eco_gds.done: $(STAMPS)/eco_final.done
 # The ECO layout as release 1.0's picture, with the cells that the ECO added marked in red.
 # They are the components of its DEF that the released DEF lacks, fill aside.
 ECO_ADDED := $(ECO_BUILD)/added_cells.txt
-def_cells = grep -o '^ *- [^ ]* ' $(1) | awk '{print $$2}' | grep -v '^FILLER_' | sort
+def_cells = awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" {print $$2}' $(1) \
+            | grep -v '^FILLER_' | sort
 
 .PHONY: eco-picture
 eco-picture: runs/tre_eco_layout.png
 runs/tre_eco_layout.png: $(STAMPS)/eco_final.done flow/picture.py
+	rm -f $@
 	$(call def_cells,$(BASE)/6_final.def) > $(ECO_BUILD)/released_cells.txt
 	$(call def_cells,$(ECO_RESULTS)/6_final.def) > $(ECO_BUILD)/eco_layout_cells.txt
 	comm -13 $(ECO_BUILD)/released_cells.txt $(ECO_BUILD)/eco_layout_cells.txt > $(ECO_ADDED)
@@ -437,6 +440,7 @@ runs/tre_eco_layout.png: $(STAMPS)/eco_final.done flow/picture.py
 	DEF_FILE=$(ECO_RESULTS)/6_final.def MACRO_NAME=fakeram_256x64 IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 MARK_FILE=$(ECO_ADDED) \
 	    LEF_FILES="$(PLATFORM_COPY)/lef/fakeram_256x64.lef $(wildcard $(PLATFORM_COPY)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
 	    klayout -zz -r flow/picture.py > $(ECO_BUILD)/picture.log 2>&1 || { grep -v 'Invalid via' $(ECO_BUILD)/picture.log | tail -20; exit 1; }
+	@test -f $@ || { echo "picture: no image written, see $(ECO_BUILD)/picture.log"; exit 1; }
 	@test $$(stat -c %s $@) -lt 204800 || { echo "picture: $@ is over 200 kB"; exit 1; }
 
 # RELEASE 1.1 CHECKS

@@ -26,7 +26,7 @@ if os.environ.get("MARK_FILE"):
 placements = {"macro": [], "cell": [], "marked": []}
 with open(os.environ["DEF_FILE"]) as lines:
     for line in lines:
-        found = re.match(r"\s*- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM) \( (\d+) (\d+) \) (\S+)", line)
+        found = re.match(r"\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:FIXED|PLACED|FIRM) \( (\d+) (\d+) \) (\S+)", line)
         if found and not re.match(r"(FILLER|DECAP|TAPCELL)", found[2]):
             width, height = sizes[found[2]]
             x, y = int(found[3]), int(found[4])
@@ -38,9 +38,11 @@ with open(os.environ["DEF_FILE"]) as lines:
         elif line.startswith("END COMPONENTS"):
             break
 if not placements["macro"]:
-    raise SystemExit(f"picture: no {macro} in {os.environ['DEF_FILE']}")
+    print(f"picture: no {macro} in {os.environ['DEF_FILE']}")
+    raise SystemExit(1)
 if len(placements["marked"]) != len(marked_names):
-    raise SystemExit(f"picture: {len(marked_names)} cells to mark, {len(placements['marked'])} found")
+    print(f"picture: {len(marked_names)} cells to mark, {len(placements['marked'])} found")
+    raise SystemExit(1)
 
 # PICTURE LAYOUT
 # Signal layers M1 to M7, the logic cells, the SRAM outlines and the die
