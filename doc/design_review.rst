@@ -250,3 +250,109 @@ drop of 0.46% per rail with the workload's activity, and no global-route
 edge over the derated capacity once the placement, the SRAM stacks at the
 pin columns and the layer adjustments were fixed (runs record, Closure
 run).
+
+
+Release 1.1 review
+==================
+
+The change of release 1.1 (interface note, section Error location register,
+and plan, section Error location register) was reviewed before its testbench
+and layout by one reviewer with no part in it, who read the requirements, the
+plan and the change's description, and the release 1.0 RTL of the units it
+touches. The review looked for faults between the parts. It found the row
+pipeline aligned with the error flags in every case it worked (back-to-back
+lookups, both ports in one cycle, a port that took no bank), copy reads kept
+out of the log, and the clear rule consistent between ``ERR_LOG`` and
+``CNT_UNCORRECTABLE``. Its findings, E1 to E11, and what answers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - decision
+     - covered by
+   * - E1
+     - An error logged against the source bank of a way that a MIGRATE
+       then moves: the codeword was copied with its error to dst, the
+       logged bank may be named by no table, and a rewrite by bank finds no
+       entry.
+     - medium
+     - Kept as specified (bank and row, as the pipe asked). The interface
+       note gives the procedure: table and way from ``MIG_TARGET`` when its
+       src is the logged bank, else the row is logged again at its next
+       lookup.
+     - Not tested. Interface note, section Error location register.
+   * - E2
+     - A clearing write that the ring master repeats loses an error logged
+       between the two executions.
+     - low
+     - Kept: a write of any value clears, as for the counters. The interface
+       note states the loss and that the row is logged again at its next
+       lookup.
+     - Not tested. Interface note, section Error location register.
+   * - E3
+     - The counter and the log are cleared by separate accesses, so an
+       error between them is in one and not the other.
+     - low
+     - Software polls ``ERR_LOG``, not the counter (interface note).
+     - Not tested.
+   * - E4
+     - The first read after a ring reset alone was specified as the value
+       held before the reset, which is wrong when a clearing write had
+       already reached the core or when valid was already 1.
+     - medium
+     - Table row corrected: the value before the reset, with more set by
+       later errors, or as cleared by a write already handed to the core.
+     - ``err_log`` (read in the first access after a ring reset)
+   * - E5
+     - No testbench case for the register; bank 8 at ``BANKS`` = 9 never
+       logged; mutants of the row's port select or stage would survive.
+     - high
+     - New run ``+test=err_log`` on the patched bench, and ``ERR_LOG`` in
+       the reference model of every run.
+     - ``err_log``; bank 8 at 9 banks is not run (``make banks-test``
+       builds release 1.0's bench)
+   * - E6
+     - At eight banks the top bit of the bank field is constant 0.
+     - low
+     - Kept, as synthesis keeps it, so that one patch serves 7 to 9 banks.
+       Plan, section Error location register.
+     - Equivalence of the ECO netlist with the patched RTL (sign-off)
+   * - E7
+     - New nets, the logging path in t+6 and the added load on ``l2_row``
+       (the L3 macro address path) are missing from the plan's tables.
+     - low
+     - Signal table in the plan's section. In the layout every released
+       register feeds the patch through one buffer beside it.
+     - Sign-off timing of the ECO layout (runs record, Release 1.1 ECO)
+   * - E8
+     - How 62 flops join the routed chains is unspecified, and the unit
+       lies beside the ``ring_clk`` chain.
+     - medium
+     - One segment appended to a ``clk`` chain, never the ``ring_clk``
+       one; clocks from register-only leaves of the released tree.
+     - ``make eco-scan-test`` and sign-off's clock checks on the ECO
+       layout
+   * - E9
+     - The 48 row registers are clocked in every cycle.
+     - low
+     - Kept: no clock gate, so that the ECO adds no gate to the released
+       tree. Power rose 0.1 mW in the workload (runs record).
+     - Sign-off power of the ECO layout
+   * - E10
+     - More cannot tell a second damaged row from the logged row read
+       again.
+     - low
+     - Kept. The interface note gives the procedure (rewrite, wait for the
+       write, then clear) and says so.
+     - Not tested.
+   * - E11
+     - Release 1.0 reads 0 at 0x2C, the same as an empty log.
+     - low
+     - Kept. The interface note says that ``CONFIG`` does not tell the
+       releases apart.
+     - Not tested.
+
