@@ -352,7 +352,7 @@ ECO_BUILD   := build/eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_DESIGN  := $(ECO_BUILD)/design.json
 ECO_FLOW    := $(ECO_BUILD)/flow
-ECO_PATCHES := eco/rtl.patch
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_INPUTS   = design.json $(sort $(wildcard rtl/* tb/* model/*.sv)) $(ECO_PATCHES) scripts/eco_design.py
 
 .PHONY: eco-src eco-synth
