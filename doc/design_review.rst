@@ -284,7 +284,9 @@ out of the log, and the clear rule consistent between ``ERR_LOG`` and
        note gives the procedure: table and way from ``MIG_TARGET`` when its
        src is the logged bank, else the row is logged again at its next
        lookup.
-     - Not tested. Interface note, section Error location register.
+     - ``err_log``: copy reads of damaged rows are neither logged nor
+       counted, and the copied error is logged at dst after the flip. The
+       ``MIG_TARGET`` procedure is not tested.
    * - E2
      - A clearing write that the ring master repeats loses an error logged
        between the two executions.
@@ -306,7 +308,9 @@ out of the log, and the clear rule consistent between ``ERR_LOG`` and
      - medium
      - Table row corrected: the value before the reset, with more set by
        later errors, or as cleared by a write already handed to the core.
-     - ``err_log`` (read in the first access after a ring reset)
+     - ``err_log`` (an error during a ring reset alone sets more, and the
+       first access after it reads the kept value). A clearing write in
+       flight across the ring reset is not run.
    * - E5
      - No testbench case for the register; bank 8 at ``BANKS`` = 9 never
        logged; mutants of the row's port select or stage would survive.

@@ -726,7 +726,9 @@ wins and they are lost. Events of cycle a are added to the cleared count
 at the end of a+1. For the error counters this means: a clearing write in
 cycle a takes off the errors of lookups presented up to cycle a-7 and
 counts those of lookups presented from cycle a-6 on. The same holds in
-release 1.0.
+release 1.0. The contention flag is set at the end of the cycle after a
+contention's event cycle, when the counter adds it, but where a write that
+clears the flag meets that setting, the flag stays set.
 A bank is owned from the write or command that names it until the write or
 flip that leaves no version naming it. It is clean from the end of its clear
 until it is named again.

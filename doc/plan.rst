@@ -1392,6 +1392,29 @@ response in every cycle, valid or not. Its runs are:
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - random lookups, updates, register traffic, migrations, flips and
        errors against the reference model
+   * - ``+test=err_log`` (release 1.1 only)
+     - ``ERR_LOG`` after reset, one error, a second error while valid,
+       errors in two banks in one cycle on both ports (lowest bank and its
+       port's row logged, more set), every bank logged first with a row of
+       its own, back-to-back lookups, writes of several values clearing
+       it, reads and clearing writes timed to the exact core cycle around
+       the a-7 and a-6 boundary for ``ERR_LOG`` and ``CNT_UNCORRECTABLE``,
+       a migration copying damaged rows (copy reads neither logged nor
+       counted, the copied error logged at dst), a ring reset alone, and a
+       core reset in mid-traffic with a read executed in cycle 1 after it
+
+Release 1.1's bench is the patched copy (section Error location register).
+Its reference model predicts ``ERR_LOG`` in every cycle, and predicts the
+counters with the clear rule of the interface note exactly, and every run
+that reads the counters reads ``ERR_LOG`` too. Three limits of that bench
+are known. The model executes a register access that was pending across a
+core reset in cycle 4 after it, where the design does so in cycle 1; the
+registers read 0 in all four cycles, so the bench cannot tell them apart.
+A ring access that reaches the core within 1 ps of a clock edge is checked
+against either of the two cycles (three reads in the random runs, none in
+``err_log``). During a flip, where the results cannot show which map
+version a lookup used, the model keeps both candidate values of
+``ERR_LOG`` (three lookups in ``handover``).
 
 The sign-off mutant check catches 29 of 30 mutants over all modules and 19
 of 20 in control logic (runs record, Mutants). The two survivors cannot be
