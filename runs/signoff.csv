@@ -17,3 +17,21 @@ tre,setup_slack_ns,0.067069
 tre,synth_cells,28985
 tre,timed_endpoints,33466
 tre,wire_length_um,508347
+tre_eco,bench_cycles,7131
+tre_eco,bench_lookup_latency_cycles,7
+tre_eco,bench_lookup_latency_spread_cycles,0
+tre_eco,bench_lookups_per_kcycle,2000
+tre_eco,bench_migration_idle_cycles,256
+tre_eco,cell_area_um2,5807.65
+tre_eco,core_area_um2,30314.4
+tre_eco,die_area_um2,31210.9
+tre_eco,excepted_endpoints,2776
+tre_eco,exceptions,8
+tre_eco,hold_slack_ns,0.003327
+tre_eco,max_delays_ns,1
+tre_eco,period_ns,1
+tre_eco,power_mw,119.449
+tre_eco,setup_slack_ns,0.050583
+tre_eco,synth_cells,29267
+tre_eco,timed_endpoints,33714
+tre_eco,wire_length_um,512014
