@@ -121,6 +121,16 @@ counted by interface and cause in `Hold buffers by interface`_.
      - 0
      - 5,766
 
+   * - release 1.1 ECO on the 1.0 database, clean checkout (`Release 1.1 ECO`_)
+     - GDS
+     - 38,383
+     - +50.6
+     - 0
+     - +3.3
+     - (incremental)
+     - 0
+     - 5,808
+
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst
 .. include:: first_routed.rst
@@ -132,4 +142,5 @@ counted by interface and cause in `Hold buffers by interface`_.
 .. include:: signoff_fourth.rst
 .. include:: closure.rst
 .. include:: release.rst
+.. include:: eco.rst
 .. include:: hold_buffers.rst
