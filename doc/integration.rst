@@ -114,3 +114,40 @@ Figures are slow / fast. Note when the models are used:
 Not checked: how the top's grid joins the M9 straps under the blockage,
 the models' figures on ports other than the 20 read, and a timing model of
 the shift mode, which is not written.
+
+Release 1.1
+===========
+
+Release 1.1 adds the error location register ``ERR_LOG`` at ring address
+0x2C (tre interface, section Error location register) as a functional ECO
+on the routed layout of release 1.0. For the pipe:
+
+- Ports and abstract are unchanged. The abstract written from the ECO
+  layout is byte for byte that of release 1.0, and the sign-off of the ECO
+  compared ports, pins, pin order and outline with release 1.0's layout
+  and found no change (runs record, Release 1.1 ECO). The supply straps,
+  the pin tracks and the origin rule above stand as they are.
+- The timing models, GDS, netlist, SPEF and constraints are written again
+  from the ECO layout (``make signoff`` writes them to ``build/eco/views``,
+  and ``make views-read`` read all of them, 29 checks passed). The top
+  must take the 1.1 models with the 1.1 GDS and netlist. For the 20 ports
+  read, the figures moved by at most 22.0 ps: ``update_ready`` and
+  ``header_out_valid`` have their latest output 22 ps earlier at the slow
+  corner (their paths start at the core reset synchronizer, whose net the
+  ECO repaired), ``result0_valid`` 6.4 ps later at the slow corner and 7.0
+  ps later at the fast one, and every other figure within 5.1 ps. Each
+  model stays within 0.60 ps of its own layout. The budgets of the table
+  above are unchanged and met.
+- The clock tree delay from ``clk`` to the registers is 221 to 249 ps at
+  the slow corner and 142 to 165 ps at the fast one (flow clock report of
+  the ECO layout); the 62 new registers hang on leaves of the released
+  tree. ``ring_clk`` is unchanged.
+- The ring carries one more register. A read of 0x2C returns ``ERR_LOG``;
+  release 1.0 returned 0 there. Its reset and clear rules, and how
+  software uses it, are in the interface note. Software written for 1.0
+  sees no other change.
+- The scan chain on ``scan_in[4]`` and ``scan_out[4]`` is 62 flops longer
+  (1,115), so a shift of that chain takes 1,115 cycles. The other chains
+  are unchanged.
+- The block's drop is unchanged at 0.46% (release run), and its power at
+  the workload's activity is 119.4 mW, as before (estimates, as above).
