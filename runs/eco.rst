@@ -180,6 +180,13 @@ The project's own checks of the ECO layout in the same run::
     check_withdrawn: PASS, no fakeram_256x128 in 2 files
     read_views: 29 checks passed, 0 failed
 
+After it, ``signoff run signoff/tre_eco.toml --release`` on the same build,
+with its own output folder, compared the recorded figures (25 minutes on 8
+cores)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tre_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Other sign-off figures of the ECO layout: coverage 98.5% of lines and
 98.0% of branches of the patched RTL, mutants 29 of 30 and 20 of 20 in
 control logic, IR drop 0.455% (VDD) and 0.447% (VSS), clock slew 33.6 ps
