@@ -25,13 +25,42 @@ step() {
     fi
 }
 
-# FUNCTION
-step bench signoff run signoff/tre.toml -j 8 --out build/signoff/ci_function --only lock,design,bench,mutants,coverage
+# A step in the background: its output goes to its log, which is shown when it is waited for.
+declare -A background_pid background_start
+step_start() {
+    local name=$1
+    shift
+    echo "=== $name (in the background): $*"
+    background_start[$name]=$SECONDS
+    ( set -o pipefail; "$@" > "build/ci/$name.log" 2>&1 ) &
+    background_pid[$name]=$!
+}
 
-# RELEASE 1.1 BENCH
-# The patched copy of design, bench and model, with the bench runs of its own configuration
+step_wait() {
+    local name=$1
+    wait "${background_pid[$name]}"
+    status=$?
+    echo "=== $name: output"
+    cat "build/ci/$name.log"
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "=== $name: passed in $((SECONDS - background_start[$name])) s"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "=== $name: FAILED (exit $status) in $((SECONDS - background_start[$name])) s"
+    fi
+}
+
+# FUNCTION AND RELEASE 1.1 BENCH
+# Release 1.0's bench with mutants and coverage, and beside it the patched copy of design,
+# bench and model with the bench runs of its own configuration. Each spends minutes
+# compiling on one core, so the two run side by side, with 7 threads each.
 step eco_src make eco-src
-step eco_bench signoff run signoff/tre_eco.toml -j 8 --out build/signoff/ci_eco_function --only lock,design,bench
+step_start bench signoff run signoff/tre.toml -j 7 --out build/signoff/ci_function --only lock,design,bench,mutants,coverage
+step_start eco_bench signoff run signoff/tre_eco.toml -j 7 --out build/signoff/ci_eco_function --only lock,design,bench
+step_wait bench
+step_wait eco_bench
 
 # BANK COUNTS 7 AND 9
 step banks make banks-test
