@@ -8,13 +8,9 @@ failed=0
 failed_steps=()
 mkdir -p build/ci
 
-step() {
-    local name=$1
-    shift
-    echo "=== $name: $*"
-    local start=$SECONDS
-    ( set -o pipefail; "$@" 2>&1 | tee "build/ci/$name.log" )
-    status=$?
+# Counts a finished step and says how it ended
+finish() {
+    local name=$1 status=$2 start=$3
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "=== $name: passed in $((SECONDS - start)) s"
@@ -23,6 +19,15 @@ step() {
         failed_steps+=("$name")
         echo "=== $name: FAILED (exit $status) in $((SECONDS - start)) s"
     fi
+}
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    ( set -o pipefail; "$@" 2>&1 | tee "build/ci/$name.log" )
+    finish "$name" $? "$start"
 }
 
 # A step in the background: its output goes to its log, which is shown when it is waited for.
@@ -39,17 +44,10 @@ step_start() {
 step_wait() {
     local name=$1
     wait "${background_pid[$name]}"
-    status=$?
+    local status=$?
     echo "=== $name: output"
     cat "build/ci/$name.log"
-    if [ "$status" -eq 0 ]; then
-        passed=$((passed + 1))
-        echo "=== $name: passed in $((SECONDS - background_start[$name])) s"
-    else
-        failed=$((failed + 1))
-        failed_steps+=("$name")
-        echo "=== $name: FAILED (exit $status) in $((SECONDS - background_start[$name])) s"
-    fi
+    finish "$name" "$status" "${background_start[$name]}"
 }
 
 # FUNCTION AND RELEASE 1.1 BENCH
