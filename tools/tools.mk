@@ -39,7 +39,7 @@ HOLD_REPAIR_ARGS := -hold_missed_only
 # Folders of one run of the stock flow: $(1) is the variant (base, ci) and $(2) its folder.
 define run_orfs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_VARIANT=$(1) WORK_HOME=$(ROOT)/$(2) \
+	    DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) FLOW_VARIANT=$(1) WORK_HOME=$(ROOT)/$(2) \
 	    RESULTS_DIR=$(ROOT)/$(2)/results LOG_DIR=$(ROOT)/$(2)/logs \
 	    REPORTS_DIR=$(ROOT)/$(2)/reports OBJECTS_DIR=$(ROOT)/$(2)/objects \
 	    PLATFORM_DIR=$(ROOT)/$(PLATFORM_COPY) SDC_FILE=$(ROOT)/$(FLOW_SDC) \
@@ -63,7 +63,7 @@ endef
 # Views of the final layout in a session of one corner: $(1) corner, $(2) its Liberty files,
 # $(3) further settings (the abstract is written with the slow corner)
 define write_views
-	ODB_FILE=$(VIEW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_RESULTS)/6_final.spef SDC_FILE=$(VIEW_SDC)/$(notdir $(FUNC_SDC)) \
+	ODB_FILE=$(VIEW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_RESULTS)/6_final.spef SDC_FILE=$(VIEW_SDC)/$(FUNC_SDC:constraints/%=%) \
 	    LIB_FILES="$(2)" DESIGN_NAME=$(SYNTH_TOP) LIBRARY_NAME=$(SYNTH_TOP)_$(1) LIBERTY_FILE=$(VIEWS)/$(SYNTH_TOP)_$(1).lib $(3) \
 	    $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 \
 	    || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
@@ -83,7 +83,7 @@ endef
 # Worst paths of the listed ports on the final layout at one corner, with the functional
 # constraints of the views: $(1) corner, $(2) its Liberty files, $(3) report
 define report_port_timing
-	ODB_FILE=$(VIEW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_RESULTS)/6_final.spef SDC_FILE=$(VIEW_SDC)/$(notdir $(FUNC_SDC)) \
+	ODB_FILE=$(VIEW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_RESULTS)/6_final.spef SDC_FILE=$(VIEW_SDC)/$(FUNC_SDC:constraints/%=%) \
 	    LIB_FILES="$(2)" CORNER=$(1) PORTS="$(VIEW_PORTS)" RESET_PORTS="$(VIEW_RESET_PORTS)" REPORT_FILE=$(3) \
 	    $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/flow/port_timing.tcl > $(basename $(3)).log 2>&1 \
 	    || { tail -20 $(basename $(3)).log; exit 1; }
