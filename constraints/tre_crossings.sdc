@@ -4,13 +4,13 @@
 set ring_side [get_cells -filter "full_name =~ *u_handshake.*" [all_registers -clock ring_clk -cells]]
 set core_side [get_cells -filter "full_name =~ *u_handshake.*" [all_registers -clock clk -cells]]
 
-# Bounded to one core cycle without clock latency, so the held data settles before the synchronized request
-set_max_delay 1000 -ignore_clock_latency -from $ring_side -to [get_clocks clk]
+# Bounded to one functional core cycle without clock latency, so the held data settles before the synchronized request
+set_max_delay $core_period -ignore_clock_latency -from $ring_side -to [get_clocks clk]
 # No hold check between asynchronous clocks
 set_false_path -hold -from $ring_side -to [get_clocks clk]
 
 # The acknowledge and the held read data, bounded like the request
-set_max_delay 1000 -ignore_clock_latency -from $core_side -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from $core_side -to [get_clocks ring_clk]
 # No hold check between asynchronous clocks
 set_false_path -hold -from $core_side -to [get_clocks ring_clk]
 
@@ -19,6 +19,6 @@ set_false_path -hold -from $core_side -to [get_clocks ring_clk]
 # The input delays only mark the first synchronizer stages as constrained endpoints; the bound below replaces them.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [get_cells *reset_sync*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to [get_cells *reset_sync*]
 # No hold check on an asynchronous input
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

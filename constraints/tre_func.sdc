@@ -1,5 +1,7 @@
 set constraints [file dirname [info script]]
-set clk_period 1000
+# The functional core period, which sets the port budgets and crossing bounds of every mode
+if {![info exists core_period]} { set core_period 1000 }
+set clk_period $core_period
 set ring_clk_period 10000
 source $constraints/tre_clocks.sdc
 

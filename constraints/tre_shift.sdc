@@ -1,4 +1,6 @@
 set constraints [file dirname [info script]]
+# The functional core period, which sets the port budgets and crossing bounds of every mode
+if {![info exists core_period]} { set core_period 1000 }
 set clk_period 5000
 set ring_clk_period 5000
 source $constraints/tre_clocks.sdc
