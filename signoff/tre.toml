@@ -1,4 +1,4 @@
-include = ["signoff/tre.limits.toml", "signoff/tre_common.toml"]
+include = ["signoff/tre.limits.toml", "signoff/tre_common.toml", "signoff/tre_modes.toml"]
 design = "design.json"
 
 [files]

@@ -1,26 +1,11 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/tre_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tre_shift.sdc"]
-
-# SCAN AND SHIFT MODE PORT BUDGETS
+# SCAN PORT BUDGETS
 # The limits give functional budgets only. The scan ports leave 40% of their clock period outside the block in
-# every mode, and in shift every other port keeps at least the tightest functional budget.
+# every mode.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.45]
 
 # MACROS
 [[macro]]
