@@ -5,6 +5,7 @@ STAMPS        := $(FLOW_BUILD)/stamps
 
 DESIGN_JSON ?= design.json
 FLOW_SDC    ?= constraints/tre_flow.sdc
+FLOW_CONFIG ?= flow/config.mk
 
 include tools/tools.mk
 include model/murphi/model.mk
@@ -29,18 +30,19 @@ define digest
 	 else mv $(STAMPS)/$(1).sum.new $(STAMPS)/$(1).sum; echo "$(1): inputs changed"; fi
 endef
 
-SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc)
+SDC_FILES = $(sort $(wildcard constraints/*.sdc $(dir $(FLOW_SDC))*.sdc))
+CONFIG_FILES = $(sort flow/config.mk $(FLOW_CONFIG))
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
 RTL_FILES = $(call json_list,files) $(foreach dir,$(call json_list,inc),$(wildcard $(dir)/*))
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/names.tcl flow/geometry.tcl flow/pins.tcl flow/scan_swap.tcl \
+FLOORPLAN_SCRIPTS := $(CONFIG_FILES) flow/names.tcl flow/geometry.tcl flow/pins.tcl flow/scan_swap.tcl \
                      flow/macros.tcl flow/taps.tcl flow/fixed_registers.tcl flow/pdn.tcl flow/sram_stacks.tcl flow/write_def.tcl
-PLACE_SCRIPTS     := flow/config.mk flow/names.tcl flow/bar_delay_cells.tcl flow/scan_stitch.tcl flow/release_channels.tcl flow/place_report.tcl \
+PLACE_SCRIPTS     := $(CONFIG_FILES) flow/names.tcl flow/bar_delay_cells.tcl flow/scan_stitch.tcl flow/release_channels.tcl flow/place_report.tcl \
                      flow/stage_report.tcl flow/write_def.tcl
-CTS_SCRIPTS       := flow/config.mk flow/names.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl \
+CTS_SCRIPTS       := $(CONFIG_FILES) flow/names.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl \
                      flow/hold_options.tcl flow/clock_report.tcl flow/stage_report.tcl flow/write_def.tcl
-ROUTE_SCRIPTS     := flow/config.mk flow/write_def.tcl flow/hold_options.tcl flow/grt_prepare.tcl flow/route_report.tcl flow/stage_report.tcl
-FINAL_SCRIPTS     := flow/config.mk flow/final_prepare.tcl flow/final_report.tcl flow/clock_report.tcl \
+ROUTE_SCRIPTS     := $(CONFIG_FILES) flow/write_def.tcl flow/hold_options.tcl flow/grt_prepare.tcl flow/route_report.tcl flow/stage_report.tcl
+FINAL_SCRIPTS     := $(CONFIG_FILES) flow/final_prepare.tcl flow/final_report.tcl flow/clock_report.tcl \
                      flow/stage_report.tcl flow/write_def.tcl
 
 # PLATFORM
@@ -172,6 +174,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # activity, each SRAM at the power that the specification takes for it. The constraints
 # are read without the driving cells, which name the slow library.
 DROP_REPORTS := $(FLOW_BUILD)/reports/drop
+MACRO_POWER_MW ?= 4
 TYPICAL_LIBS  = $(subst _SS_nldm_,_TT_nldm_,$(SYNTH_LIBS)) $(MACRO_LIBS)
 
 .PHONY: drop
@@ -182,7 +185,7 @@ drop: $(STAMPS)/final.done
 	$(call drop_analysis,TT,$(TYPICAL_LIBS),0.7)
 
 define drop_analysis
-	@DROP_LABEL=$(1) LIB_FILES="$(2)" SUPPLY_VOLTAGE=$(3) MACRO_POWER_MW=4 ODB_FILE=$(BASE)/6_final.odb \
+	@DROP_LABEL=$(1) LIB_FILES="$(2)" SUPPLY_VOLTAGE=$(3) MACRO_POWER_MW=$(MACRO_POWER_MW) ODB_FILE=$(BASE)/6_final.odb \
 	    SDC_FILE=$(DROP_REPORTS)/6_final.sdc SPEF_FILE=$(BASE)/6_final.spef REPORT_FILE=$(DROP_REPORTS)/$(1).txt \
 	    $(run_pnr) flow/sram_drop.tcl > $(DROP_REPORTS)/$(1).log 2>&1 || { tail -10 $(DROP_REPORTS)/$(1).log; exit 1; }
 	@cat $(DROP_REPORTS)/$(1).txt
@@ -247,8 +250,8 @@ VIEW_RESULTS ?= $(BASE)
 VIEW_STAMP   ?= $(STAMPS)/gds.done
 VIEW_SDC   := $(VIEWS)/constraints
 VIEW_LOGS  := $(VIEWS)/logs
-FUNC_SDC   := constraints/tre_func.sdc
-SHIFT_SDC  := constraints/tre_shift.sdc
+FUNC_SDC   ?= constraints/tre_func.sdc
+SHIFT_SDC  ?= constraints/tre_shift.sdc
 SLOW_LIBS   = $(SYNTH_LIBS) $(MACRO_LIBS)
 FAST_LIBS   = $(subst _SS_nldm_,_FF_nldm_,$(SYNTH_LIBS)) $(MACRO_LIBS)
 
@@ -256,17 +259,20 @@ FAST_LIBS   = $(subst _SS_nldm_,_FF_nldm_,$(SYNTH_LIBS)) $(MACRO_LIBS)
 views: $(VIEWS)/views.done
 $(VIEWS)/views.done: $(VIEW_STAMP) flow/views.tcl $(SDC_FILES)
 	rm -rf $(VIEWS) && mkdir -p $(VIEW_SDC) $(VIEW_LOGS)
-	for file in $(SDC_FILES); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(VIEW_SDC)/$$(basename $$file) || exit 1; done
-	@test -s $(VIEW_SDC)/$(notdir $(FUNC_SDC)) && test -s $(VIEW_SDC)/$(notdir $(SHIFT_SDC))
-	@if grep -l set_driving_cell $(VIEW_SDC)/*.sdc; then echo "views: driving cells left in the constraints copy"; exit 1; fi
+	for file in $(SDC_FILES); do \
+	    copy=$(VIEW_SDC)/$${file#constraints/}; mkdir -p $$(dirname $$copy); \
+	    sed '/^[[:space:]]*set_driving_cell/d' $$file > $$copy || exit 1; \
+	done
+	@test -s $(VIEW_SDC)/$(FUNC_SDC:constraints/%=%) && test -s $(VIEW_SDC)/$(SHIFT_SDC:constraints/%=%)
+	@if grep -rl set_driving_cell $(VIEW_SDC); then echo "views: driving cells left in the constraints copy"; exit 1; fi
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/$(SYNTH_TOP).gds
 	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/$(SYNTH_TOP).v
 	cp $(VIEW_RESULTS)/6_final.spef $(VIEWS)/$(SYNTH_TOP).spef
 	$(call write_views,slow,$(SLOW_LIBS),LEF_FILE=$(VIEWS)/$(SYNTH_TOP).lef)
 	@test -s $(VIEWS)/$(SYNTH_TOP).lef
 	$(call write_views,fast,$(FAST_LIBS))
-	$(call write_constraints,func,$(VIEW_SDC)/$(notdir $(FUNC_SDC)))
-	$(call write_constraints,shift,$(VIEW_SDC)/$(notdir $(SHIFT_SDC)))
+	$(call write_constraints,func,$(VIEW_SDC)/$(FUNC_SDC:constraints/%=%))
+	$(call write_constraints,shift,$(VIEW_SDC)/$(SHIFT_SDC:constraints/%=%))
 	@ls -l $(VIEWS)
 	@touch $@
 
@@ -383,7 +389,7 @@ eco-synth: $(ECO_DESIGN)
 # GDS steps then run on its database in the ECO's flow folder.
 ECO_RESULTS := $(ECO_FLOW)/results
 ECO_CELLS   := $(ECO_BUILD)/eco_cells.tcl
-ECO_SCRIPTS := flow/eco.tcl flow/names.tcl flow/grt_prepare.tcl flow/hold_options.tcl flow/config.mk \
+ECO_SCRIPTS := flow/eco.tcl flow/names.tcl flow/grt_prepare.tcl flow/hold_options.tcl $(CONFIG_FILES) \
                flow/final_prepare.tcl flow/final_report.tcl flow/clock_report.tcl flow/stage_report.tcl flow/write_def.tcl
 RELEASED_CHAINS := $(FLOW_BUILD)/reports/scan_chains.txt
 RELEASED_ORDER  := $(BASE)/scan_chains.txt
@@ -536,7 +542,7 @@ HOLD_SDC    ?= $(BASE)/6_final.sdc
 HOLD_SPEF   ?= $(BASE)/6_final.spef
 HOLD_REPORT ?= $(FLOW_BUILD)/reports/hold_buffers.txt
 HOLD_UNCLASSIFIED_LIMIT ?= 1
-HOLD_SLACK_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+HOLD_SLACK_MARGIN := $(lastword $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(CONFIG_FILES)))
 
 .PHONY: hold-report
 hold-report: THREADS = 4
@@ -550,3 +556,29 @@ hold-report:
 	    || { grep -E '^hold report:|ERROR|Error' $(HOLD_REPORT:.txt=.log) || tail -20 $(HOLD_REPORT:.txt=.log); exit 1; }
 	@grep '^hold report:' $(HOLD_REPORT:.txt=.log)
 	@echo "hold-report: $(HOLD_REPORT)"
+
+# SPEED GRADE 1.1 GHZ (RELEASE 2.0)
+# Release 1.1's patched copy at a core period of 0.909 ns, laid out afresh from synthesis in
+# a flow folder of its own, with its own constraints and flow settings, in release 1.0's
+# outline and pins. Each grade-NAME target runs the release target NAME with the grade's
+# settings, so that every stage and check is the same script.
+GRADE_BUILD    := build/tre_1100
+GRADE_DESIGN   := $(GRADE_BUILD)/design.json
+GRADE_FLOW     := $(GRADE_BUILD)/flow
+GRADE_SETTINGS  = FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) FLOW_CONFIG=flow/tre_1100.mk \
+                  FLOW_SDC=constraints/tre_1100/tre_flow.sdc FUNC_SDC=constraints/tre_1100/tre_func.sdc \
+                  SHIFT_SDC=constraints/tre_1100/tre_shift.sdc MACRO_POWER_MW=4.4 VIEWS=$(GRADE_BUILD)/views \
+                  SCAN_OUT=$(DFT_BUILD)/tre_1100_scan XCHECK_OUT=$(DFT_BUILD)/tre_1100_xcheck
+GRADE_TARGETS  := synth floorplan sram-supply place cts grt route final gds drop ci-place equiv equiv-final \
+                  views views-read scan-test xcheck withdrawn-final hold-report
+
+.PHONY: grade-src $(addprefix grade-,$(GRADE_TARGETS))
+grade-src: $(GRADE_DESIGN)
+$(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $(ECO_DESIGN) --period-ns 0.909 --flow-config flow/tre_1100.mk \
+	    --flow-sdc constraints/tre_1100/tre_flow.sdc > $@.new
+	mv $@.new $@
+
+$(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_SETTINGS) $*
