@@ -136,7 +136,7 @@ $(STAMPS)/grt.sum: $(STAMPS)/cts.done FORCE
 	$(call digest,grt,$(BASE)/4_cts.odb $(BASE)/4_cts.sdc $(ROUTE_SCRIPTS) tools/tools.mk tools/grt_overflow.sh)
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.sum
-	rm -f $(BASE)/5_* $(BASE)/route.guide $(FLOW_BUILD)/reports/congestion*.rpt
+	rm -f $(BASE)/5_* $(BASE)/route.guide $(FLOW_BUILD)/reports/congestion*.rpt $(STAMPS)/route.sum $(STAMPS)/route.done
 	$(call run_orfs,base,$(FLOW_BUILD)) $(ROOT)/$(BASE)/5_1_grt.odb
 	$(call write_defs,$(BASE)/5_1_grt.odb)
 	@cat $(FLOW_BUILD)/reports/5_1_grt_summary.txt
@@ -163,7 +163,7 @@ $(STAMPS)/final.sum: $(STAMPS)/route.done FORCE
 	$(call digest,final,$(BASE)/5_route.odb $(BASE)/5_route.sdc $(FINAL_SCRIPTS) tools/tools.mk)
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum
-	rm -f $(BASE)/6_*
+	rm -f $(BASE)/6_* $(STAMPS)/gds.done
 	$(call run_orfs,base,$(FLOW_BUILD)) $(ROOT)/$(BASE)/6_final.def $(ROOT)/$(BASE)/6_final.v $(ROOT)/$(BASE)/6_final.sdc
 	@cat $(FLOW_BUILD)/reports/6_final_clock.txt $(FLOW_BUILD)/reports/6_final_summary.txt
 	scripts/slvt_share $(BASE)/6_final.def | tee $(FLOW_BUILD)/reports/6_slvt_share.txt
