@@ -169,6 +169,9 @@ The report's items (its JSON report) give each frozen aspect (ports, pins,
 pin order, outline, placement, clock tree) 0 changes, and the goals
 ``cells_added`` 323 (at most 350), ``cells_removed``, ``cells_moved`` and
 ``cells_resized`` 0 (at most 0), ``nets_rerouted`` 488 (at most 520).
+The bounds on cells added and nets rerouted were set after the ECO's first
+run, at about 8% above its figures, and not from an estimate made before
+it.
 
 Release 1.0 in the same run: ``SIGNOFF PASS tre: 28 passed``, with the
 figures of the release (setup +0.067069 ns, hold +0.003327 ns, 119.37 mW).
