@@ -566,8 +566,8 @@ GRADE_BUILD    := build/tre_1100
 GRADE_DESIGN   := $(GRADE_BUILD)/design.json
 GRADE_FLOW     := $(GRADE_BUILD)/flow
 GRADE_SETTINGS  = FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) FLOW_CONFIG=flow/tre_1100.mk \
-                  FLOW_SDC=constraints/tre_1100/tre_flow.sdc FUNC_SDC=constraints/tre_1100/tre_func.sdc \
-                  SHIFT_SDC=constraints/tre_1100/tre_shift.sdc MACRO_POWER_MW=4.4 VIEWS=$(GRADE_BUILD)/views \
+                  FLOW_SDC=constraints/tre_1100_flow.sdc FUNC_SDC=constraints/tre_1100_func.sdc \
+                  SHIFT_SDC=constraints/tre_1100_shift.sdc MACRO_POWER_MW=4.4 VIEWS=$(GRADE_BUILD)/views \
                   SCAN_OUT=$(DFT_BUILD)/tre_1100_scan XCHECK_OUT=$(DFT_BUILD)/tre_1100_xcheck
 GRADE_TARGETS  := synth floorplan sram-supply place cts grt route final gds drop ci-place equiv equiv-final \
                   views views-read scan-test xcheck withdrawn-final hold-report
@@ -577,7 +577,7 @@ grade-src: $(GRADE_DESIGN)
 $(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py $(ECO_DESIGN) --period-ns 0.909 --flow-config flow/tre_1100.mk \
-	    --flow-sdc constraints/tre_1100/tre_flow.sdc > $@.new
+	    --flow-sdc constraints/tre_1100_flow.sdc > $@.new
 	mv $@.new $@
 
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_DESIGN)

@@ -1,11 +1,11 @@
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/tre_1100/tre_func.sdc"]
+sdc = ["constraints/tre_1100_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tre_1100/tre_shift.sdc"]
+sdc = ["constraints/tre_1100_shift.sdc"]
 
 # SHIFT MODE PORT BUDGETS
 # In shift every other port keeps at least the tightest functional budget at 1.1 GHz: 40% of
