@@ -582,3 +582,33 @@ $(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
 
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_SETTINGS) $*
+
+# TIMING PROFILE BY CLASS
+# A final layout timed in the router under the grade's constraints, one session for each
+# mode, corner and check: each endpoint's worst slack counted by path group and by the unit
+# that captures it, and the worst path of each class. PROFILE_RESULTS names the layout
+# (release 1.1's by default, the grade's own with grade-profile-final).
+PROFILE_RESULTS ?= $(ECO_RESULTS)
+PROFILE_OUT     ?= $(GRADE_BUILD)/profile/release_1.1
+PROFILE_LABEL   ?= release 1.1 layout
+
+.PHONY: grade-profile grade-profile-final
+grade-profile:
+	@mkdir -p $(PROFILE_OUT)
+	$(call timing_profile,func,max,SS,$(SLOW_LIBS),setup)
+	$(call timing_profile,shift,max,SS,$(SLOW_LIBS),setup)
+	$(call timing_profile,func,min,FF,$(FAST_LIBS),hold)
+	$(call timing_profile,shift,min,FF,$(FAST_LIBS),hold)
+
+grade-profile-final:
+	$(MAKE) --no-print-directory grade-profile PROFILE_RESULTS=$(GRADE_FLOW)/results PROFILE_OUT=$(GRADE_BUILD)/profile/final \
+	    PROFILE_LABEL="1.1 GHz grade layout"
+
+define timing_profile
+	LIB_FILES="$(4)" ODB_FILE=$(PROFILE_RESULTS)/6_final.odb SPEF_FILE=$(PROFILE_RESULTS)/6_final.spef \
+	    SDC_FILE=constraints/tre_1100_$(1).sdc CHECK=$(2) PROFILE_LABEL="$(PROFILE_LABEL), $(1), $(3), $(5)" \
+	    REPORT_FILE=$(PROFILE_OUT)/$(1)_$(5).txt PATHS_FILE=$(PROFILE_OUT)/$(1)_$(5)_paths.txt \
+	    $(run_pnr) flow/timing_profile.tcl > $(PROFILE_OUT)/$(1)_$(5).log 2>&1 || { tail -20 $(PROFILE_OUT)/$(1)_$(5).log; exit 1; }
+	@sed -n '/^By class/,$$p' $(PROFILE_OUT)/$(1)_$(5).txt | tail -1
+endef
+

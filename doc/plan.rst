@@ -1445,3 +1445,113 @@ Separate project scripts run a scan shift simulation through every chain
 (``make scan-test``) and a short four-state simulation in which no control
 output is unknown after reset (``make xcheck``, on the RTL and the final
 netlist). ``make signoff`` runs both.
+
+
+Speed grade 1.1 GHz
+===================
+
+The grade is release 1.1's block (``ERR_LOG`` included) closed at a core
+clock of 0.909 ns, as a drop-in for the next pipe: the same function,
+outline, pins and pin order, abstract and lookup latency of 7 cycles. Its
+limits are the grade's locked limits. The ring clock (10 ns) and scan shift
+(5 ns) are unchanged. It is a new layout of release 1.1's RTL from
+synthesis, in a flow folder of its own (``make grade-gds``), with the
+floorplan scripts, outline and pin places of release 1.0. Releases 1.0 and
+1.1 stay as they are and still build from the same sources.
+
+Budgets at 0.909 ns
+-------------------
+
+The port budgets keep their share of the core cycle. The constraints
+compute them from the functional core period and round each up to a whole
+picosecond, so release 1.0's values come out unchanged.
+
+=====================  =======  ===========  ===========
+ports                  share    1.0 GHz      1.1 GHz
+=====================  =======  ===========  ===========
+lookups in             40%      400 ps       364 ps
+results out            45%      450 ps       410 ps
+update in              55%      550 ps       500 ps
+``update_ready`` out   45%      450 ps       410 ps
+header bus in and out  50%      500 ps       455 ps
+ring in and out                 4 ns         4 ns
+crossings (bound)      100%     1.0 ns       0.909 ns
+=====================  =======  ===========  ===========
+
+In shift mode every port but the scan ports keeps the tightest functional
+budget, 364 ps in and 410 ps out, as release 1.0 keeps 400 and 450 ps. A
+register-to-register stage loses 91 ps: with 30 ps of uncertainty and about
+80 ps of flop clock-to-output and setup, it has about 800 ps of logic and
+wire at SS instead of about 890 ps.
+
+Profile of release 1.1's layout
+-------------------------------
+
+Release 1.1's final layout, timed under these constraints (runs record,
+Speed grade 1.1 GHz: profile of release 1.1's layout), misses setup by
+40.4 ps in sign-off (521 endpoints) and by 53.8 ps in the router's timer.
+The failing classes are the crossing bound from the ring side's held
+address into the map descriptors (-47.9 ps, 519 endpoints, in both modes),
+the register read into the crossing's read data (-53.8 ps), the descriptor
+ownership checks (-36.7 ps), the L1 map read (-27.8 ps), the L6 merge
+(-25.7 ps), the update clock-gate enables (-18.9 ps) and one L3 write-data
+pin (-4.4 ps). Every one is limited by logic depth, in cells that
+synthesis mapped for a 1.0 ns clock, mostly RVT. None is limited by a
+wire or by clock arrival, and the SRAM read, decode and compare, key
+broadcast, ports and header bus meet as they are. Hold meets at FF in both
+modes.
+
+Closure plan
+------------
+
+The levers are taken cheapest first, and each is judged at global route.
+
+- Synthesis at the grade's period. Synthesis reads the grade's flow
+  constraints (0.909 ns). At 1.0 ns every failing path above had 40 to 90
+  ps of slack, so synthesis chose area over speed on it. The worst miss is
+  54 ps over 17 to 22 levels, about 3 ps a level, which a mapping for the
+  shorter clock recovers without new structure. This is expected to close
+  every class, and it is the only change in the first layout.
+- Vt assignment. SLVT may take 25% of the cells (about 9,700 of 39,000);
+  release 1.0 uses 2.7%. Synthesis and the flow's repair give SLVT to the
+  cells on failing paths, which are the control classes above. The share
+  is measured on the final layout by the project's script, and stays well
+  under the limit unless the repair starts to swap whole classes.
+- Placement. Only if the crossing bound still fails: the held address and
+  data registers of the crossing are placed toward the middle of the
+  spine, since their loads are the map descriptors at the west end and the
+  register block at the east end.
+- Clock arrival. No useful skew is planned. The clock arrives within 14 ps
+  at SS over every register, and no failing path is limited by it. A skew
+  is added only where a report shows the gain, with hold at FF timed in
+  the same run.
+- Floorplan and macros. Unchanged. The outline and pins are frozen, and no
+  class is limited by a wire.
+- RTL. No change is planned. One would come only where a report shows
+  that no implementation fix closes a class, as a patch in ``eco/`` after
+  release 1.1's, with the locked bench passing unchanged and the latency
+  still 7 cycles.
+
+Hold, IR drop and the crossing at 1.1 GHz
+-----------------------------------------
+
+- Hold. SLVT cells and a faster clock tree make the short paths faster,
+  so hold at FF is repaired by the flow as in release 1.0, with the margin
+  given in section Hold margin of the grade. The hold buffers are counted
+  by interface on the final layout (``make grade-hold-report``).
+- IR drop. Each SRAM is taken as 4.4 mW. The logic's power scales with
+  the clock, so the block's power rises from 119.4 mW to about 131 mW,
+  and the static drop from 0.46% to about 0.5% per rail, against 2%. The
+  grid is release 1.0's.
+- Crossing. The crossing's bound is one core period (0.909 ns) without
+  clock latency. The request and acknowledge synchronizers have two core
+  cycles of 0.909 ns to resolve instead of 1.0 ns, against a ring clock
+  that is unchanged. The minimum core reset of 32 cycles lasts 29.1 ns,
+  which still covers the 23 ns that the ring side can take to lower a
+  request (section Register ring and core register block). The
+  testbench runs at ``+period_ns=0.909``, so both clocks keep the grade's
+  ratio in simulation.
+- Map flip. A flip applies to the very next lookup because the map read
+  and bank select stay one cycle (L1). At 0.909 ns L1 is one of the failing
+  classes, and it must meet in the grade's layout without a change to the
+  pipeline.
