@@ -79,6 +79,14 @@ step equiv make equiv
 step equiv_cases sh tests/cases/equiv/run.sh
 step early signoff run signoff/tre.toml -j 8 --out build/signoff/ci_early --early build/flow/tre_global_place.def
 
+# 1.1 GHZ GRADE THROUGH GLOBAL PLACEMENT
+step grade_place make grade-ci-place
+step grade_floorplan python3 scripts/check_floorplan.py --def build/tre_1100/flow/tre_global_place.def \
+    --floorplan-def build/tre_1100/flow/results/2_floorplan.def
+step grade_withdrawn python3 scripts/check_withdrawn.py build/tre_1100/flow/results/1_synth.v build/tre_1100/flow/tre_global_place.def
+step grade_equiv make grade-equiv
+step grade_early signoff run signoff/tre_1100.toml -j 8 --out build/signoff/ci_grade_early --early build/tre_1100/flow/tre_global_place.def
+
 echo "ci: ${failed_steps[*]:-nothing} failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
