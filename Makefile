@@ -321,12 +321,12 @@ clean-flow:
 equiv: $(STAMPS)/synth.done
 	@cmp -s $(CI)/1_2_yosys.v $(SYNTH_OUT)/$(SYNTH_TOP).v \
 	    || { echo "equiv: $(CI) is missing or was placed from an older synthesis, run make ci-place"; exit 1; }
-	@$(call run_equiv,ci$(if $(EQUIV_EDIT),_edited),$(CI)/3_3_place_gp.odb)
+	@$(call run_equiv,$(EQUIV_PREFIX)ci$(if $(EQUIV_EDIT),_edited),$(CI)/3_3_place_gp.odb)
 
 equiv-final: $(STAMPS)/final.done
 	@cmp -s $(BASE)/1_2_yosys.v $(SYNTH_OUT)/$(SYNTH_TOP).v \
 	    || { echo "equiv-final: $(BASE) comes from an older synthesis"; exit 1; }
-	@$(call run_equiv,final,$(BASE)/6_final.v)
+	@$(call run_equiv,$(EQUIV_PREFIX)final,$(BASE)/6_final.v)
 
 # SIGN-OFF
 # Every result again from nothing: platform copy, synthesis, release 1.0's layout to GDS
@@ -568,7 +568,7 @@ GRADE_FLOW     := $(GRADE_BUILD)/flow
 GRADE_SETTINGS  = FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) FLOW_CONFIG=flow/tre_1100.mk \
                   FLOW_SDC=constraints/tre_1100_flow.sdc FUNC_SDC=constraints/tre_1100_func.sdc \
                   SHIFT_SDC=constraints/tre_1100_shift.sdc MACRO_POWER_MW=4.4 VIEWS=$(GRADE_BUILD)/views \
-                  SCAN_OUT=$(DFT_BUILD)/tre_1100_scan XCHECK_OUT=$(DFT_BUILD)/tre_1100_xcheck
+                  SCAN_OUT=$(DFT_BUILD)/tre_1100_scan XCHECK_OUT=$(DFT_BUILD)/tre_1100_xcheck EQUIV_PREFIX=tre_1100_
 GRADE_TARGETS  := synth floorplan sram-supply place cts grt route final gds drop ci-place equiv equiv-final \
                   views views-read scan-test xcheck withdrawn-final hold-report
 
