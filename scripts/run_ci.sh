@@ -61,7 +61,9 @@ step_wait bench
 step_wait eco_bench
 
 # BANK COUNTS 7 AND 9
+# Release 1.0's bench, then release 1.1's patched copy with err_log and the bank 8 run
 step banks make banks-test
+step eco_banks make eco-banks-test
 
 # OWN CHECKS ON BAD INPUTS
 step banks_cases make banks-cases
