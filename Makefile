@@ -524,12 +524,14 @@ xcheck-netlist: $(DFT_CELLS)
 
 # BANK COUNTS 7 AND 9
 # Bench runs on copies of the package with the four-state simulator, outside sign-off. The
-# bad-input case in tests/cases/banks gives the copy another count than the bench.
+# bad-input cases in tests/cases/banks give the copy another count than the bench, for
+# both releases, and run release 1.1 with a seed that never reads bank 8 and with a copy
+# of its RTL whose ERR_LOG skips bank 8.
 .PHONY: banks-test banks-cases
 banks-test:
 	BANKS_SIMULATE='$(SIM_FOUR_STATE)' tests/banks/run.sh
 
-banks-cases:
+banks-cases: $(ECO_DESIGN)
 	BANKS_SIMULATE='$(SIM_FOUR_STATE)' sh tests/cases/banks/run.sh
 
 # RELEASE 1.1 AT BANK COUNTS 7 AND 9
