@@ -196,8 +196,9 @@ Not checked or not run
 ----------------------
 
 - The ECO was made only at ``BANKS`` = 8, the release's count. The patched
-  bench was not run at 7 or 9 banks (``make banks-test`` builds release
-  1.0's bench), so bank 8 in the log is not simulated.
+  bench was not run at 7 or 9 banks in this run. ``make eco-banks-test``
+  now runs it there, and at 9 banks the random run with seed 5 logs an
+  error in bank 8 and reads it back (``ERR_LOG`` c80b, bank 8, row 11).
 - ``nets_rerouted`` (488) counts every net whose wires changed. The ECO
   script removed the wires of 406, those whose pins changed and the new
   ones; the other 82 are released nets that the detailed router moved
