@@ -10,7 +10,10 @@ whole sign-off run on from the sign-off command. Area is the standard-cell
 area without macros.
 
 The hold buffers of the fourth run's layout and of the closure run's are
-counted by interface and cause in `Hold buffers by interface`_.
+counted by interface and cause in `Hold buffers by interface`_. The gap
+between the flow's hold at FF and sign-off's on the release 1.0 layout, and
+the hold margin that follows for the 1.1 GHz grade, are in `Hold gap at the
+fast corner`_.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +147,4 @@ counted by interface and cause in `Hold buffers by interface`_.
 .. include:: release.rst
 .. include:: eco.rst
 .. include:: hold_buffers.rst
+.. include:: hold_gap.rst
