@@ -60,10 +60,11 @@ define write_defs
 	done
 endef
 
-# Views of the final layout in a session of one corner: $(1) corner, $(2) its Liberty files,
-# $(3) further settings (the abstract is written with the slow corner)
+# Views of the final layout in a session of one corner: $(1) model name (the corner, with the
+# mode unless functional), $(2) its Liberty files, $(3) further settings (the abstract is
+# written with the slow corner), $(4) constraints copy if not the functional one
 define write_views
-	ODB_FILE=$(VIEW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_RESULTS)/6_final.spef SDC_FILE=$(VIEW_SDC)/$(FUNC_SDC:constraints/%=%) \
+	ODB_FILE=$(VIEW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_RESULTS)/6_final.spef SDC_FILE=$(or $(4),$(VIEW_SDC)/$(FUNC_SDC:constraints/%=%)) \
 	    LIB_FILES="$(2)" DESIGN_NAME=$(SYNTH_TOP) LIBRARY_NAME=$(SYNTH_TOP)_$(1) LIBERTY_FILE=$(VIEWS)/$(SYNTH_TOP)_$(1).lib $(3) \
 	    $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 \
 	    || { tail -20 $(VIEW_LOGS)/$(1).log; exit 1; }
@@ -80,11 +81,11 @@ define write_constraints
 	@test -s $(VIEWS)/$(SYNTH_TOP)_$(1).sdc || { echo "views: no $(1) constraints"; exit 1; }
 endef
 
-# Worst paths of the listed ports on the final layout at one corner, with the functional
-# constraints of the views: $(1) corner, $(2) its Liberty files, $(3) report
+# Worst paths of the listed ports on the final layout at one corner: $(1) model name, $(2) its
+# Liberty files, $(3) report, $(4) constraints copy and $(5) ports if not the functional ones
 define report_port_timing
-	ODB_FILE=$(VIEW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_RESULTS)/6_final.spef SDC_FILE=$(VIEW_SDC)/$(FUNC_SDC:constraints/%=%) \
-	    LIB_FILES="$(2)" CORNER=$(1) PORTS="$(VIEW_PORTS)" RESET_PORTS="$(VIEW_RESET_PORTS)" REPORT_FILE=$(3) \
+	ODB_FILE=$(VIEW_RESULTS)/6_final.odb SPEF_FILE=$(VIEW_RESULTS)/6_final.spef SDC_FILE=$(or $(4),$(VIEW_SDC)/$(FUNC_SDC:constraints/%=%)) \
+	    LIB_FILES="$(2)" CORNER=$(1) PORTS="$(or $(5),$(VIEW_PORTS))" RESET_PORTS="$(VIEW_RESET_PORTS)" REPORT_FILE=$(3) \
 	    $(PNR_EXE) -exit -no_init -threads $(THREADS) $(ROOT)/flow/port_timing.tcl > $(basename $(3)).log 2>&1 \
 	    || { tail -20 $(basename $(3)).log; exit 1; }
 	@test -s $(3) || { echo "views-read: no $(1) port timing"; exit 1; }
