@@ -69,7 +69,7 @@ edited no_hold views/tre_slow.lib
 expect no_hold 1 "lookup0_key[0]: no hold_rising arc to clk"
 
 edited slower_block read/port_timing_slow.txt
-expect slower_block 1 "lookup0_key[0] setup: model -85.47 ps, block -80.47 ps"
+expect slower_block 1 "largest difference 5.00 ps"
 
 copy_views no_spef
 rm "$work/no_spef/views/tre.spef"
