@@ -255,15 +255,26 @@ SHIFT_SDC  ?= constraints/tre_shift.sdc
 SLOW_LIBS   = $(SYNTH_LIBS) $(MACRO_LIBS)
 FAST_LIBS   = $(subst _SS_nldm_,_FF_nldm_,$(SYNTH_LIBS)) $(MACRO_LIBS)
 
+# Modes with timing models. Releases 1.0 and 1.1 hand off the functional models alone, and
+# VIEW_MODES="func shift" adds tre_slow_shift.lib and tre_fast_shift.lib, written from the
+# shift constraints. The folder is written again only when a layout or constraint file is
+# newer, so a change of VIEW_MODES needs a new VIEWS folder or its views.done removed.
+VIEW_MODES   ?= func
+SHIFT_MODELS  = $(filter shift,$(VIEW_MODES))
+VIEW_FUNC_SDC  = $(VIEW_SDC)/$(FUNC_SDC:constraints/%=%)
+VIEW_SHIFT_SDC = $(VIEW_SDC)/$(SHIFT_SDC:constraints/%=%)
+
 .PHONY: views views-read views-cases
 views: $(VIEWS)/views.done
 $(VIEWS)/views.done: $(VIEW_STAMP) flow/views.tcl $(SDC_FILES)
+	@test "$(sort $(VIEW_MODES))" = func || test "$(sort $(VIEW_MODES))" = "func shift" \
+	    || { echo "views: VIEW_MODES is '$(VIEW_MODES)', expected func or func shift"; exit 1; }
 	rm -rf $(VIEWS) && mkdir -p $(VIEW_SDC) $(VIEW_LOGS)
 	for file in $(SDC_FILES); do \
 	    copy=$(VIEW_SDC)/$${file#constraints/}; mkdir -p $$(dirname $$copy); \
 	    sed '/^[[:space:]]*set_driving_cell/d' $$file > $$copy || exit 1; \
 	done
-	@test -s $(VIEW_SDC)/$(FUNC_SDC:constraints/%=%) && test -s $(VIEW_SDC)/$(SHIFT_SDC:constraints/%=%)
+	@test -s $(VIEW_FUNC_SDC) && test -s $(VIEW_SHIFT_SDC)
 	@if grep -rl set_driving_cell $(VIEW_SDC); then echo "views: driving cells left in the constraints copy"; exit 1; fi
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/$(SYNTH_TOP).gds
 	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/$(SYNTH_TOP).v
@@ -271,32 +282,45 @@ $(VIEWS)/views.done: $(VIEW_STAMP) flow/views.tcl $(SDC_FILES)
 	$(call write_views,slow,$(SLOW_LIBS),LEF_FILE=$(VIEWS)/$(SYNTH_TOP).lef)
 	@test -s $(VIEWS)/$(SYNTH_TOP).lef
 	$(call write_views,fast,$(FAST_LIBS))
-	$(call write_constraints,func,$(VIEW_SDC)/$(FUNC_SDC:constraints/%=%))
-	$(call write_constraints,shift,$(VIEW_SDC)/$(SHIFT_SDC:constraints/%=%))
+	$(if $(SHIFT_MODELS),$(call write_views,slow_shift,$(SLOW_LIBS),,$(VIEW_SHIFT_SDC)))
+	$(if $(SHIFT_MODELS),$(call write_views,fast_shift,$(FAST_LIBS),,$(VIEW_SHIFT_SDC)))
+	$(call write_constraints,func,$(VIEW_FUNC_SDC))
+	$(call write_constraints,shift,$(VIEW_SHIFT_SDC))
 	@ls -l $(VIEWS)
 	@touch $@
 
 # READING THE VIEWS
 # The block's own timing of a few ports of each interface at both corners, then the views
-# read as the integrator reads them, against that timing and against the run's DEF.
+# read as the integrator reads them, against that timing and against the run's DEF. The
+# shift models are timed against the same ports and the ends of the first core chain and
+# of the ring chain.
 VIEW_READ        := $(VIEWS)/read
 VIEW_RESET_PORTS := rst_n ring_rst_n
 VIEW_PORTS       := lookup0_valid lookup0_key[0] lookup1_row[7] result0_valid result1_action[23] \
                     update_valid update_key[95] update_action[0] update_ready \
                     header_in_valid header_in_data[0] header_in_data[511] header_out_valid header_out_data[256] \
                     ring_in_start ring_in_data[15] ring_out_valid ring_out_data[0] $(VIEW_RESET_PORTS)
+VIEW_SHIFT_PORTS := $(VIEW_PORTS) scan_in[0] scan_out[0] scan_in[7] scan_out[7]
+VIEW_TIMING       = slow fast $(if $(SHIFT_MODELS),slow_shift fast_shift)
 
 views-read: $(VIEWS)/views.done flow/port_timing.tcl
 	rm -rf $(VIEW_READ) && mkdir -p $(VIEW_READ)
 	$(call report_port_timing,slow,$(SLOW_LIBS),$(VIEW_READ)/port_timing_slow.txt)
 	$(call report_port_timing,fast,$(FAST_LIBS),$(VIEW_READ)/port_timing_fast.txt)
+	$(if $(SHIFT_MODELS),$(call report_port_timing,slow_shift,$(SLOW_LIBS),$(VIEW_READ)/port_timing_slow_shift.txt,$(VIEW_SHIFT_SDC),$(VIEW_SHIFT_PORTS)))
+	$(if $(SHIFT_MODELS),$(call report_port_timing,fast_shift,$(FAST_LIBS),$(VIEW_READ)/port_timing_fast_shift.txt,$(VIEW_SHIFT_SDC),$(VIEW_SHIFT_PORTS)))
 	python3 scripts/read_views.py --views $(VIEWS) --design $(SYNTH_TOP) --results $(VIEW_RESULTS) \
 	    --config flow/config.mk --names flow/names.tcl \
-	    --timing $(VIEW_READ)/port_timing_slow.txt --timing $(VIEW_READ)/port_timing_fast.txt \
+	    $(foreach model,$(VIEW_TIMING),--timing $(VIEW_READ)/port_timing_$(model).txt) \
 	    --out $(VIEWS)/read_views.txt
 
+# The bad-input cases read broken copies of release 1.0's views and of the same layout's views
+# with the shift models, which are written first to VIEW_CASES_SHIFT.
+VIEW_CASES_SHIFT := build/views_shift
+
 views-cases:
-	sh tests/cases/views/run.sh
+	$(MAKE) --no-print-directory views-read VIEWS=$(VIEW_CASES_SHIFT) VIEW_MODES="func shift"
+	SHIFT_VIEWS=$(VIEW_CASES_SHIFT) sh tests/cases/views/run.sh
 
 # CI FLOW
 # Global placement on a copy of the floorplan, then the checks that CI fails on.

@@ -501,12 +501,20 @@ def check_constraints(report, sdcs, netlist):
                      f"{len(clocked)} ports with a delay", [f"{port}: no delay, clock or case" for port in free])
 
 
-def check_liberty(report, corner, library, netlist, sdc):
-    report.section(f"Timing model, {corner} corner")
+def model_title(model):
+    corner, _, mode = model.partition("_")
+    return f"{corner} corner, {mode} mode" if mode else f"{corner} corner"
+
+
+def check_liberty(report, model, library, netlist, sdc):
+    report.section(f"Timing model, {model_title(model)}")
     cells = library.find("cell")
     cell = cells[0] if len(cells) == 1 else None
-    report.check(cell is not None and cell.args[0] == netlist["module"],
-                 f"library {library.args[0]}, cell {cell.args[0] if cell else len(cells)}")
+    # A shift model needs a library name of its own, since the top loads it beside the functional one
+    own_name = "_" not in model or library.args[0] == f"{netlist['module']}_{model}"
+    report.check(cell is not None and cell.args[0] == netlist["module"] and own_name,
+                 f"library {library.args[0]}, cell {cell.args[0] if cell else len(cells)}"
+                 + ("" if own_name else f", expected library {netlist['module']}_{model}"))
     if cell is None:
         return None
     pins = {pin.args[0]: pin for pin in cell.find("pin")}
@@ -595,12 +603,12 @@ def block_figures(path_max, path_min, sdc, name, direction):
     return figures
 
 
-def check_port_timing(report, corner, library, pins, sdc, timing):
-    report.section(f"Model against the block, {corner} corner")
-    timing_corner, paths, missing, unbounded = timing
+def check_port_timing(report, model, library, pins, sdc, timing):
+    report.section(f"Model against the block, {model_title(model)}")
+    timing_model, paths, missing, unbounded = timing
     rows, failures = [], []
-    if timing_corner != corner:
-        failures.append(f"the timing report is of the {timing_corner} corner")
+    if timing_model != model:
+        failures.append(f"the timing report is of the {model_title(timing_model)}")
     failures += [f"{name}: not a port of the block" for name in missing]
     names = sorted({name for name, _ in paths}, key=lambda n: list(paths).index((n, "max")))
     for name in names:
@@ -698,7 +706,7 @@ def main():
     parser.add_argument("--results", required=True, type=Path, help="results folder of the run that made the views")
     parser.add_argument("--config", required=True, help="flow settings with DIE_AREA")
     parser.add_argument("--names", required=True, help="floorplan names with ::edge_ports")
-    parser.add_argument("--timing", action="append", default=[], help="port timing report of one corner")
+    parser.add_argument("--timing", action="append", default=[], help="port timing report of one model")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -711,7 +719,11 @@ def main():
         run_def = read_def(args.results / "6_final.def")
         lef = read_lef(views / f"{design}.lef")
         sdcs = {mode: read_sdc(views / f"{design}_{mode}.sdc") for mode in ("func", "shift")}
-        libraries = {corner: read_liberty(views / f"{design}_{corner}.lib") for corner in args.corners.split()}
+        corners = args.corners.split()
+        libraries = {corner: read_liberty(views / f"{design}_{corner}.lib") for corner in corners}
+        for corner in corners:
+            if (views / f"{design}_{corner}_shift.lib").exists():
+                libraries[f"{corner}_shift"] = read_liberty(views / f"{design}_{corner}_shift.lib")
         timings = {}
         for path in args.timing:
             timing = read_port_timing(path)
@@ -729,12 +741,25 @@ def main():
 
     check_abstract(report, lef, netlist, run_def, config_die, edges)
     check_constraints(report, sdcs, netlist)
-    for corner, library in libraries.items():
-        pins = check_liberty(report, corner, library, netlist, sdcs["func"])
-        if corner not in timings:
-            report.check(False, f"no port timing of the block at the {corner} corner")
+
+    # Shift models come at every corner or at none, and every port timing report has its model
+    shift_models = [model for model in libraries if model.endswith("_shift")]
+    shift_timing = [model for model in timings if model.endswith("_shift")]
+    if shift_models or shift_timing:
+        report.section("Timing models of the shift mode")
+        absent = [f"{design}_{corner}_shift.lib: not in the views" for corner in corners if f"{corner}_shift" not in libraries]
+        report.check(not absent, f"shift models at {len(shift_models)} of {len(corners)} corners", absent)
+    for model in timings:
+        if model not in libraries:
+            report.check(False, f"port timing of the block at the {model_title(model)}, but no model {design}_{model}.lib")
+
+    for model, library in libraries.items():
+        sdc = sdcs["shift" if model.endswith("_shift") else "func"]
+        pins = check_liberty(report, model, library, netlist, sdc)
+        if model not in timings:
+            report.check(False, f"no port timing of the block at the {model_title(model)}")
         elif pins is not None:
-            check_port_timing(report, corner, library, pins, sdcs["func"], timings[corner])
+            check_port_timing(report, model, library, pins, sdc, timings[model])
     check_one_run(report, views, design, netlist, run_def, spef, gds, args.results)
 
     report.lines += ["", f"read_views: {report.passed} checks passed, {report.failed} failed"]

@@ -14,23 +14,45 @@ def pin_layer(text):
     return text[:start] + text[start:end].replace("LAYER M4", "LAYER M3") + text[end:]
 
 
-def no_hold(text):
-    # The hold arc of one key bit is dropped from the model
-    start = text.index('pin("lookup0_key[0]")')
-    arc = text.index("timing()", start)
-    kind = text.index("timing_type", arc)
-    if not text[kind:kind + 40].split(":")[1].strip().startswith("hold_rising"):
-        sys.exit("edit_view: the first arc of lookup0_key[0] is not its hold arc")
-    depth, position = 0, text.index("{", arc)
+def closing_brace(text, position):
+    depth = 0
     while True:
         if text[position] == "{":
             depth += 1
         elif text[position] == "}":
             depth -= 1
             if depth == 0:
-                break
+                return position
         position += 1
-    return text[:arc] + text[position + 1:]
+
+
+def drop_hold(text, pin):
+    start = text.index(f'pin("{pin}")')
+    arc = text.index("timing()", start)
+    kind = text.index("timing_type", arc)
+    if not text[kind:kind + 40].split(":")[1].strip().startswith("hold_rising"):
+        sys.exit(f"edit_view: the first arc of {pin} is not its hold arc")
+    return text[:arc] + text[closing_brace(text, text.index("{", arc)) + 1:]
+
+
+def no_hold(text):
+    # The hold arc of one key bit is dropped from the model
+    return drop_hold(text, "lookup0_key[0]")
+
+
+def shift_no_hold(text):
+    # The hold arc of the ring chain's scan input is dropped from the shift model
+    return drop_hold(text, "scan_in[7]")
+
+
+def shift_early_output(text):
+    # Every clock-to-output delay of the first core chain's scan output is 10 ps shorter
+    start = text.index('pin("scan_out[0]")')
+    end = closing_brace(text, text.index("{", start))
+    def earlier(match):
+        return match.group(1) + re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) - 10.0:.2f}", match.group(2))
+    pin = re.sub(r"(cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\()([^)]*)", earlier, text[start:end])
+    return text[:start] + pin + text[end:]
 
 
 def slower_block(text):
@@ -40,7 +62,8 @@ def slower_block(text):
     return re.sub(r"^(port lookup0_key\[0\] input max slack )(\S+)", later, text, count=1, flags=re.M)
 
 
-EDITS = {"wrong_size": wrong_size, "pin_layer": pin_layer, "no_hold": no_hold, "slower_block": slower_block}
+EDITS = {"wrong_size": wrong_size, "pin_layer": pin_layer, "no_hold": no_hold,
+         "slower_block": slower_block, "shift_no_hold": shift_no_hold, "shift_early_output": shift_early_output}
 
 if len(sys.argv) != 4 or sys.argv[1] not in EDITS:
     sys.exit(f"usage: edit_view.py {'|'.join(EDITS)} INPUT OUTPUT")

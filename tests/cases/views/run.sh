@@ -5,36 +5,49 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 cd "$root" || exit 1
 views=build/views
-read=$views/read
+shift_views=${SHIFT_VIEWS:-build/views_shift}
 work=build/views_cases
 failures=0
 
 for file in tre.gds tre.lef tre.v tre.spef tre_slow.lib tre_fast.lib tre_func.sdc tre_shift.sdc; do
     test -s "$views/$file" || { echo "FAIL: no $views/$file, run make views-read first"; exit 1; }
 done
-for corner in slow fast; do
-    test -s "$read/port_timing_$corner.txt" || { echo "FAIL: no $read/port_timing_$corner.txt, run make views-read first"; exit 1; }
+for file in tre_slow_shift.lib tre_fast_shift.lib; do
+    test -s "$shift_views/$file" || { echo "FAIL: no $shift_views/$file, run make views-cases"; exit 1; }
+done
+for model in slow fast; do
+    test -s "$views/read/port_timing_$model.txt" || { echo "FAIL: no $views/read/port_timing_$model.txt, run make views-read first"; exit 1; }
+done
+for model in slow_shift fast_shift; do
+    test -s "$shift_views/read/port_timing_$model.txt" || { echo "FAIL: no $shift_views/read/port_timing_$model.txt, run make views-cases"; exit 1; }
 done
 rm -rf "$work" && mkdir -p "$work" || exit 1
 
 # A COPY OF THE VIEWS WITH LINKS TO THE ORIGINALS
+# CASE NAME, VIEWS FOLDER
 copy_views() {
     mkdir -p "$work/$1/views" "$work/$1/read"
-    for view in "$views"/tre*; do
+    for view in "$2"/tre*; do
         ln -s "$root/$view" "$work/$1/views/"
     done
-    for report in "$read"/port_timing_*.txt; do
+    for report in "$2"/read/port_timing_*.txt; do
         ln -s "$root/$report" "$work/$1/read/"
     done
 }
 
-# CASE NAME, EXPECTED EXIT STATUS, LINE THAT THE REPORT MUST HOLD
+# CASE NAME, EXPECTED EXIT STATUS, LINE THAT THE REPORT MUST HOLD, FURTHER OPTIONS
+# Every port timing report in the copy is given to the read.
 expect() {
     name=$1 wanted=$2 line=$3
+    shift 3
     log=$work/$name.log
+    timing=
+    for report in "$work/$name"/read/port_timing_*.txt; do
+        timing="$timing --timing $report"
+    done
+    # shellcheck disable=SC2086
     python3 scripts/read_views.py --views "$work/$name/views" --design tre --results build/flow/results \
-        --config flow/config.mk --names flow/names.tcl \
-        --timing "$work/$name/read/port_timing_slow.txt" --timing "$work/$name/read/port_timing_fast.txt" \
+        --config flow/config.mk --names flow/names.tcl $timing "$@" \
         --out "$work/$name.txt" > "$log" 2>&1
     status=$?
     if [ "$status" -ne "$wanted" ] || ! grep -qF -- "$line" "$log"; then
@@ -48,15 +61,17 @@ expect() {
 }
 
 # A copy of the views in which one file is edited by the case of the same name
+# CASE NAME, FILE, VIEWS FOLDER
 edited() {
     name=$1 file=$2
-    copy_views "$name"
+    copy_views "$name" "${3:-$views}"
     source=$(readlink "$work/$name/$file")
     rm "$work/$name/$file"
     python3 "$here/edit_view.py" "$name" "$source" "$work/$name/$file" || exit 2
 }
 
-copy_views good
+# RELEASE VIEWS
+copy_views good "$views"
 expect good 0 "checks passed, 0 failed"
 
 edited wrong_size views/tre.lef
@@ -71,9 +86,28 @@ expect no_hold 1 "lookup0_key[0]: no hold_rising arc to clk"
 edited slower_block read/port_timing_slow.txt
 expect slower_block 1 "largest difference 5.00 ps"
 
-copy_views no_spef
+copy_views no_spef "$views"
 rm "$work/no_spef/views/tre.spef"
 expect no_spef 2 "cannot read the views"
+
+# SHIFT MODELS
+# Views of the same layout with the shift models
+copy_views shift_good "$shift_views"
+expect shift_good 0 "checks passed, 0 failed"
+
+copy_views shift_from_func "$shift_views"
+ln -sf "$root/$shift_views/tre_slow.lib" "$work/shift_from_func/views/tre_slow_shift.lib"
+expect shift_from_func 1 "FAIL library tre_slow, cell tre, expected library tre_slow_shift"
+
+copy_views shift_one_corner "$shift_views"
+rm "$work/shift_one_corner/views/tre_fast_shift.lib"
+expect shift_one_corner 1 "tre_fast_shift.lib: not in the views"
+
+edited shift_no_hold views/tre_slow_shift.lib "$shift_views"
+expect shift_no_hold 1 "scan_in[7]: no hold_rising arc to ring_clk"
+
+edited shift_early_output views/tre_fast_shift.lib "$shift_views"
+expect shift_early_output 1 "largest difference 9.99 ps"
 
 if [ "$failures" -ne 0 ]; then
     echo "read_views cases: $failures failed"
