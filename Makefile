@@ -293,7 +293,9 @@ $(VIEWS)/views.done: $(VIEW_STAMP) flow/views.tcl $(SDC_FILES)
 # The block's own timing of a few ports of each interface at both corners, then the views
 # read as the integrator reads them, against that timing and against the run's DEF. The
 # shift models are timed against the same ports and the ends of the first core chain and
-# of the ring chain.
+# of the ring chain. VIEW_REFERENCE_LEF names an abstract, such as release 1.0's, that the
+# abstract must equal in outline, pins and supply straps, apart from the differences that
+# VIEW_LEF_DIFFERENCES lists, one a line as the report gives them.
 VIEW_READ        := $(VIEWS)/read
 VIEW_RESET_PORTS := rst_n ring_rst_n
 VIEW_PORTS       := lookup0_valid lookup0_key[0] lookup1_row[7] result0_valid result1_action[23] \
@@ -302,6 +304,8 @@ VIEW_PORTS       := lookup0_valid lookup0_key[0] lookup1_row[7] result0_valid re
                     ring_in_start ring_in_data[15] ring_out_valid ring_out_data[0] $(VIEW_RESET_PORTS)
 VIEW_SHIFT_PORTS := $(VIEW_PORTS) scan_in[0] scan_out[0] scan_in[7] scan_out[7]
 VIEW_TIMING       = slow fast $(if $(SHIFT_MODELS),slow_shift fast_shift)
+VIEW_REFERENCE_LEF   ?=
+VIEW_LEF_DIFFERENCES ?=
 
 views-read: $(VIEWS)/views.done flow/port_timing.tcl
 	rm -rf $(VIEW_READ) && mkdir -p $(VIEW_READ)
@@ -312,6 +316,8 @@ views-read: $(VIEWS)/views.done flow/port_timing.tcl
 	python3 scripts/read_views.py --views $(VIEWS) --design $(SYNTH_TOP) --results $(VIEW_RESULTS) \
 	    --config flow/config.mk --names flow/names.tcl \
 	    $(foreach model,$(VIEW_TIMING),--timing $(VIEW_READ)/port_timing_$(model).txt) \
+	    $(if $(VIEW_REFERENCE_LEF),--reference-lef $(VIEW_REFERENCE_LEF)) \
+	    $(if $(VIEW_LEF_DIFFERENCES),--lef-differences $(VIEW_LEF_DIFFERENCES)) \
 	    --out $(VIEWS)/read_views.txt
 
 # The bad-input cases read broken copies of release 1.0's views and of the same layout's views

@@ -51,9 +51,9 @@ class Report:
     def note(self, text):
         self.lines.append(f"     {text}")
 
-    def check(self, ok, text, detail=()):
+    def check(self, ok, text, detail=(), limit=12):
         self.lines.append(f"{'ok  ' if ok else 'FAIL'} {text}")
-        for line in list(detail)[:12]:
+        for line in list(detail)[:limit]:
             self.lines.append(f"       {line}")
         if ok:
             self.passed += 1
@@ -64,7 +64,8 @@ class Report:
 
 # LEF ABSTRACT
 def read_lef(path):
-    macro = {"name": None, "size": None, "pins": {}, "obs": collections.defaultdict(list)}
+    macro = {"name": None, "class": None, "foreign": None, "origin": None, "size": None, "pins": {},
+             "obs": collections.defaultdict(list)}
     pin, layer, in_obs = None, None, False
     for line in read_text(path).splitlines():
         words = line.replace(";", " ").split()
@@ -72,6 +73,8 @@ def read_lef(path):
             continue
         if words[0] == "MACRO":
             macro["name"] = words[1]
+        elif words[0] in ("CLASS", "FOREIGN", "ORIGIN") and not pin and not in_obs:
+            macro[words[0].lower()] = " ".join(words[1:])
         elif words[0] == "SIZE":
             macro["size"] = (to_dbu(words[1]), to_dbu(words[3]))
         elif words[0] == "PIN":
@@ -89,7 +92,11 @@ def read_lef(path):
             pin["direction"] = words[1]
         elif words[0] == "LAYER":
             layer = words[1]
+        elif words[0] in ("POLYGON", "VIA") and pin:
+            raise Unreadable(f"{path}: pin {pin['name']} has a {words[0]}, which is not read")
         elif words[0] == "RECT":
+            if len(words) != 5:
+                raise Unreadable(f"{path}: cannot read the shape '{line.strip()}'")
             rect = tuple(to_dbu(word) for word in words[1:5])
             if in_obs:
                 macro["obs"][layer].append(rect)
@@ -642,6 +649,62 @@ def check_port_timing(report, model, library, pins, sdc, timing):
                  failures)
 
 
+def check_reference_lef(report, lef, reference, reference_path, listed):
+    report.section("Abstract against the reference")
+    report.note(f"reference {reference_path}")
+    differences = lef_differences(lef, reference)
+    found = {line for lines in differences.values() for line in lines}
+    supply = [name for name, pin in lef["pins"].items() if pin["use"] in ("POWER", "GROUND")]
+    straps = sum(len(lef["pins"][name]["rects"]) for name in supply)
+    summaries = {
+        "outline": f"size {lef['size'][0] / 1000:.3f} x {lef['size'][1] / 1000:.3f} um, class {lef['class']}, "
+                   f"origin {lef['origin'] or 'none'}, foreign {lef['foreign']}",
+        "signal pins": f"{len(lef['pins']) - len(supply)} pins, each with its direction, layers and shapes",
+        "supply straps": f"{straps} straps of {' and '.join(sorted(supply))}",
+    }
+    for group, lines in differences.items():
+        unlisted = [line for line in lines if line not in listed]
+        state = (f"{group} as in the reference" if not lines
+                 else f"{group}: {len(lines)} difference{'s' if len(lines) > 1 else ''} from the reference, "
+                      f"{len(lines) - len(unlisted)} listed")
+        report.check(not unlisted, f"{state}: {summaries[group]}",
+                     [f"{line}  (listed)" if line in listed else line for line in lines], limit=None)
+    if listed:
+        stale = sorted(set(listed) - found)
+        report.check(not stale, f"{len(listed)} listed differences, each found", [f"not found: {line}" for line in stale],
+                     limit=None)
+
+
+def lef_differences(lef, reference):
+    """Every difference in outline, signal pins and supply straps, one line each, obstructions aside."""
+    differences = {"outline": [], "signal pins": [], "supply straps": []}
+    for key in ("name", "class", "origin", "foreign"):
+        if lef[key] != reference[key]:
+            differences["outline"].append(f"{key} {lef[key]}, reference {reference[key]}")
+    if lef["size"] != reference["size"]:
+        differences["outline"].append(f"size {shown(lef['size'], ' x ')} um, reference {shown(reference['size'], ' x ')} um")
+    for name in sorted(set(lef["pins"]) | set(reference["pins"])):
+        pin, other = lef["pins"].get(name), reference["pins"].get(name)
+        supply = any(entry and entry["use"] in ("POWER", "GROUND") for entry in (pin, other))
+        lines = differences["supply straps" if supply else "signal pins"]
+        if pin is None or other is None:
+            lines.append(f"pin {name}: {'in the reference only' if pin is None else 'not in the reference'}")
+            continue
+        for key in ("direction", "use"):
+            if pin[key] != other[key]:
+                lines.append(f"pin {name}: {key} {pin[key]}, reference {other[key]}")
+        shapes, reference_shapes = collections.Counter(pin["rects"]), collections.Counter(other["rects"])
+        for layer, rect in sorted((reference_shapes - shapes).elements()):
+            lines.append(f"pin {name}: {layer} {shown(rect)} in the reference only")
+        for layer, rect in sorted((shapes - reference_shapes).elements()):
+            lines.append(f"pin {name}: {layer} {shown(rect)} not in the reference")
+    return differences
+
+
+def shown(dbu, separator=" "):
+    return separator.join(f"{number / 1000:.3f}" for number in dbu)
+
+
 def check_one_run(report, views, design, netlist, run_def, spef, gds, results):
     report.section("One run")
     names = {"netlist": netlist["module"], "DEF": run_def["design"], "SPEF": spef["design"],
@@ -708,8 +771,12 @@ def main():
     parser.add_argument("--names", required=True, help="floorplan names with ::edge_ports")
     parser.add_argument("--timing", action="append", default=[], help="port timing report of one model")
     parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--reference-lef", type=Path, help="abstract that this one must equal in outline, pins and supply straps")
+    parser.add_argument("--lef-differences", type=Path, help="accepted differences from the reference abstract, one a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.lef_differences and not args.reference_lef:
+        parser.error("--lef-differences needs --reference-lef")
 
     report = Report()
     views, design = args.views, args.design
@@ -724,6 +791,12 @@ def main():
         for corner in corners:
             if (views / f"{design}_{corner}_shift.lib").exists():
                 libraries[f"{corner}_shift"] = read_liberty(views / f"{design}_{corner}_shift.lib")
+        reference, listed = None, []
+        if args.reference_lef:
+            reference = read_lef(args.reference_lef)
+        if args.lef_differences:
+            listed = [line.strip() for line in read_text(args.lef_differences).splitlines()
+                      if line.strip() and not line.startswith("#")]
         timings = {}
         for path in args.timing:
             timing = read_port_timing(path)
@@ -740,6 +813,8 @@ def main():
         return 2
 
     check_abstract(report, lef, netlist, run_def, config_die, edges)
+    if reference is not None:
+        check_reference_lef(report, lef, reference, args.reference_lef, listed)
     check_constraints(report, sdcs, netlist)
 
     # Shift models come at every corner or at none, and every port timing report has its model

@@ -14,6 +14,18 @@ def pin_layer(text):
     return text[:start] + text[start:end].replace("LAYER M4", "LAYER M3") + text[end:]
 
 
+def moved_pin(text):
+    # The first lookup pin moves one M4 track north, and the first VSS strap is left out
+    start = text.index("PIN lookup0_valid")
+    end = text.index("END lookup0_valid", start)
+    def north(match):
+        x1, y1, x2, y2 = (float(word) for word in match.group(1).split())
+        return f"RECT {x1:g} {y1 + 0.048:.3f} {x2:g} {y2 + 0.048:.3f} ;"
+    text = text[:start] + re.sub(r"RECT\s+([^;]*);", north, text[start:end], count=1) + text[end:]
+    strap = re.compile(r"^\s*RECT [^\n]*\n", re.M).search(text, text.index("PIN VSS"))
+    return text[:strap.start()] + text[strap.end():]
+
+
 def closing_brace(text, position):
     depth = 0
     while True:
@@ -62,7 +74,7 @@ def slower_block(text):
     return re.sub(r"^(port lookup0_key\[0\] input max slack )(\S+)", later, text, count=1, flags=re.M)
 
 
-EDITS = {"wrong_size": wrong_size, "pin_layer": pin_layer, "no_hold": no_hold,
+EDITS = {"wrong_size": wrong_size, "pin_layer": pin_layer, "moved_pin": moved_pin, "no_hold": no_hold,
          "slower_block": slower_block, "shift_no_hold": shift_no_hold, "shift_early_output": shift_early_output}
 
 if len(sys.argv) != 4 or sys.argv[1] not in EDITS:

@@ -77,6 +77,10 @@ expect good 0 "checks passed, 0 failed"
 edited wrong_size views/tre.lef
 expect wrong_size 1 "FAIL size 209.034 x 150.390 um"
 
+copy_views taller_outline "$views"
+ln -sf "$root/$work/wrong_size/views/tre.lef" "$work/taller_outline/views/tre.lef"
+expect taller_outline 1 "size 209.034 x 150.390 um, reference 209.034 x 149.310 um" --reference-lef "$views/tre.lef"
+
 edited pin_layer views/tre.lef
 expect pin_layer 1 "lookup0_valid: west edge on M3, planned west on M4 or M6"
 
@@ -91,9 +95,9 @@ rm "$work/no_spef/views/tre.spef"
 expect no_spef 2 "cannot read the views"
 
 # SHIFT MODELS
-# Views of the same layout with the shift models
+# Views of the same layout with the shift models, read against release 1.0's abstract
 copy_views shift_good "$shift_views"
-expect shift_good 0 "checks passed, 0 failed"
+expect shift_good 0 "checks passed, 0 failed" --reference-lef "$views/tre.lef"
 
 copy_views shift_from_func "$shift_views"
 ln -sf "$root/$shift_views/tre_slow.lib" "$work/shift_from_func/views/tre_slow_shift.lib"
@@ -108,6 +112,31 @@ expect shift_no_hold 1 "scan_in[7]: no hold_rising arc to ring_clk"
 
 edited shift_early_output views/tre_fast_shift.lib "$shift_views"
 expect shift_early_output 1 "largest difference 9.99 ps"
+
+# ABSTRACT AGAINST RELEASE 1.0'S
+# One pin is moved by a track and one supply strap is left out, which the abstract's own checks allow.
+edited moved_pin views/tre.lef
+expect moved_pin 1 "FAIL signal pins: 2 differences from the reference, 0 listed" --reference-lef "$views/tre.lef"
+grep -qF "pin VSS: M9 202.612 1.071 203.612 148.239 in the reference only" "$work/moved_pin.txt" \
+    || { echo "FAIL: moved_pin: the strap left out is not listed"; failures=$((failures + 1)); }
+
+# The same abstract with its differences listed, and with one more that is not found
+grep '^       pin ' "$work/moved_pin.txt" | sed 's/^ *//' > "$work/moved_pin_differences.txt"
+copy_views listed_differences "$views"
+rm "$work/listed_differences/views/tre.lef"
+ln -s "$root/$work/moved_pin/views/tre.lef" "$work/listed_differences/views/tre.lef"
+expect listed_differences 0 "ok   supply straps: 1 difference from the reference, 1 listed" \
+    --reference-lef "$views/tre.lef" --lef-differences "$work/moved_pin_differences.txt"
+
+{ cat "$work/moved_pin_differences.txt"; echo "pin VDD: M9 0.000 0.000 1.000 1.000 in the reference only"; } > "$work/stale_differences.txt"
+copy_views stale_differences "$views"
+rm "$work/stale_differences/views/tre.lef"
+ln -s "$root/$work/moved_pin/views/tre.lef" "$work/stale_differences/views/tre.lef"
+expect stale_differences 1 "not found: pin VDD: M9 0.000 0.000 1.000 1.000 in the reference only" \
+    --reference-lef "$views/tre.lef" --lef-differences "$work/stale_differences.txt"
+
+copy_views no_reference "$views"
+expect no_reference 2 "cannot read the views" --reference-lef "$work/no_reference/release_1.0.lef"
 
 if [ "$failures" -ne 0 ]; then
     echo "read_views cases: $failures failed"
