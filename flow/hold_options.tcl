@@ -19,5 +19,14 @@ if {[info commands stock_repair_timing_helper] eq ""} {
         error "hold options: repair_timing_helper no longer hands its args to repair_timing"
     }
     rename repair_timing_helper stock_repair_timing_helper
-    proc repair_timing_helper {args} { stock_repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS) {*}$args }
+    proc repair_timing_helper {args} {
+        # The port budgets refer to the register nearest the mean clock arrival. Where
+        # TRE_REREAD_SDC is 1, the constraints are read again on the parasitics in force,
+        # so that the reference follows the tree as the repair sees it.
+        if {[info exists ::env(TRE_REREAD_SDC)] && $::env(TRE_REREAD_SDC)} {
+            set ::clock_tree_built 1
+            source $::env(TRE_FLOW_SDC)
+        }
+        stock_repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS) {*}$args
+    }
 }
