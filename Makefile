@@ -41,7 +41,8 @@ PLACE_SCRIPTS     := $(CONFIG_FILES) flow/names.tcl flow/bar_delay_cells.tcl flo
                      flow/stage_report.tcl flow/write_def.tcl
 CTS_SCRIPTS       := $(CONFIG_FILES) flow/names.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl \
                      flow/hold_options.tcl flow/clock_report.tcl flow/stage_report.tcl flow/write_def.tcl
-ROUTE_SCRIPTS     := $(CONFIG_FILES) flow/write_def.tcl flow/hold_options.tcl flow/grt_prepare.tcl flow/route_report.tcl flow/stage_report.tcl
+ROUTE_SCRIPTS     := $(CONFIG_FILES) flow/write_def.tcl flow/hold_options.tcl flow/grt_prepare.tcl flow/tre_1100_grt.tcl \
+                     tools/estimate_rules.tcl flow/route_report.tcl flow/stage_report.tcl
 FINAL_SCRIPTS     := $(CONFIG_FILES) flow/final_prepare.tcl flow/final_report.tcl flow/clock_report.tcl \
                      flow/stage_report.tcl flow/write_def.tcl
 
@@ -205,10 +206,14 @@ $(STAMPS)/gds.done: $(STAMPS)/final.done
 # The final layout at 0.3 um a pixel, with the signal routing in pale tints, the logic
 # cells in grey and the SRAMs outlined, stays under 200 kB. Excerpts of the final reports
 # go beside it in runs/.
-picture: runs/tre_layout.png
-runs/tre_layout.png: $(STAMPS)/final.done flow/picture.py
+PICTURE            ?= runs/tre_layout.png
+PICTURE_MARKS      ?=
+CONGESTION_PICTURE ?= runs/tre_congestion.png
+
+picture: $(PICTURE)
+$(PICTURE): $(STAMPS)/final.done flow/picture.py
 	@mkdir -p runs
-	DEF_FILE=$(BASE)/6_final.def MACRO_NAME=fakeram_256x64 IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
+	DEF_FILE=$(BASE)/6_final.def MACRO_NAME=fakeram_256x64 IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 $(if $(PICTURE_MARKS),MARK_FILE=$(PICTURE_MARKS)) \
 	    LEF_FILES="$(PLATFORM_COPY)/lef/fakeram_256x64.lef $(wildcard $(PLATFORM_COPY)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
 	    klayout -zz -r flow/picture.py > $(FLOW_BUILD)/picture.log 2>&1 || { grep -v 'Invalid via' $(FLOW_BUILD)/picture.log | tail -20; exit 1; }
 	@test -f $@ || { echo "picture: no image written, see $(FLOW_BUILD)/picture.log"; exit 1; }
@@ -218,8 +223,8 @@ runs/tre_layout.png: $(STAMPS)/final.done flow/picture.py
 # The global route's last congestion report over its placement: each gcell edge over the
 # derated capacity as a square, orange for one track, red for more, blue where vertical.
 # The router writes no report when no edge is over, and the picture then shows none.
-congestion-picture: runs/tre_congestion.png
-runs/tre_congestion.png: $(STAMPS)/grt.done flow/congestion_picture.py
+congestion-picture: $(CONGESTION_PICTURE)
+$(CONGESTION_PICTURE): $(STAMPS)/grt.done flow/congestion_picture.py
 	@mkdir -p runs
 	DEF_FILE=$(BASE)/5_1_grt.def MACRO_NAME=fakeram_256x64 IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 \
 	    CONGESTION_FILE=$(FLOW_BUILD)/reports/congestion_post_recover_power.rpt GRT_SUMMARY=$(FLOW_BUILD)/reports/5_1_grt_summary.txt \
@@ -360,22 +365,25 @@ equiv-final: $(STAMPS)/final.done
 
 # SIGN-OFF
 # Every result again from nothing: platform copy, synthesis, release 1.0's layout to GDS
-# and its views, then the release 1.1 ECO on that database and its views. The sign-off
-# command runs on both configurations, one after the other, and then the project's own
-# checks of both final layouts, which the sign-off command does not make: the scan shift
+# and its views, then the release 1.1 ECO on that database and its views, then the 1.1 GHz
+# grade's layout and views. The sign-off command runs on the three configurations, one
+# after the other, and then the project's own checks of the three final layouts, which
+# the sign-off command does not make: the scan shift
 # through every chain, the four-state check of the control outputs after reset, the
 # withdrawn macro in the final netlist and GDS, and the hand-off views read against the
 # layout. Each check runs even when an earlier one failed, and any failure fails the target.
-SIGNOFF_CHECKS ?= scan-test xcheck withdrawn-final views-read eco-scan-test eco-xcheck eco-withdrawn eco-views-read
+SIGNOFF_CHECKS ?= scan-test xcheck withdrawn-final views-read eco-scan-test eco-xcheck eco-withdrawn eco-views-read \
+                  grade-scan-test grade-xcheck grade-withdrawn-final grade-views-read
 SIGNOFF_ARGS   ?=
 
 .PHONY: signoff withdrawn-final
 signoff:
-	rm -rf $(FLOW_BUILD) $(PLATFORM_COPY) $(VIEWS) $(ECO_BUILD)
-	$(MAKE) --no-print-directory gds views picture reports eco-gds eco-views eco-picture
+	rm -rf $(FLOW_BUILD) $(PLATFORM_COPY) $(VIEWS) $(ECO_BUILD) $(GRADE_BUILD)
+	$(MAKE) --no-print-directory gds views picture reports eco-gds eco-views eco-picture grade-gds grade-views grade-picture
 	@failed=0; \
 	signoff run signoff/tre.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/tre_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/tre_1100.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; failed=1; }; \
@@ -622,9 +630,11 @@ GRADE_FLOW     := $(GRADE_BUILD)/flow
 GRADE_SETTINGS  = FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) FLOW_CONFIG=flow/tre_1100.mk \
                   FLOW_SDC=constraints/tre_1100_flow.sdc FUNC_SDC=constraints/tre_1100_func.sdc \
                   SHIFT_SDC=constraints/tre_1100_shift.sdc MACRO_POWER_MW=4.4 VIEWS=$(GRADE_BUILD)/views \
-                  SCAN_OUT=$(DFT_BUILD)/tre_1100_scan XCHECK_OUT=$(DFT_BUILD)/tre_1100_xcheck EQUIV_PREFIX=tre_1100_
+                  SCAN_OUT=$(DFT_BUILD)/tre_1100_scan XCHECK_OUT=$(DFT_BUILD)/tre_1100_xcheck EQUIV_PREFIX=tre_1100_ \
+                  PICTURE=runs/tre_1100_layout.png PICTURE_MARKS=$(GRADE_FLOW)/reports/spare_names.txt \
+                  CONGESTION_PICTURE=runs/tre_1100_congestion.png VIEW_MODES="func shift" VIEW_REFERENCE_LEF=build/views/tre.lef
 GRADE_TARGETS  := synth floorplan sram-supply place cts grt route final gds drop ci-place equiv equiv-final \
-                  views views-read scan-test xcheck withdrawn-final hold-report
+                  views views-read scan-test xcheck withdrawn-final hold-report picture congestion-picture
 
 .PHONY: grade-src $(addprefix grade-,$(GRADE_TARGETS))
 grade-src: $(GRADE_DESIGN)

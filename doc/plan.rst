@@ -1538,6 +1538,31 @@ The levers are taken cheapest first, and each is judged at global route.
   release 1.1's, with the locked bench passing unchanged and the latency
   still 7 cycles.
 
+Hold margin of the grade
+------------------------
+
+Release 1.0 met hold at FF by +3.3 ps at sign-off against +7.1 ps in the
+flow's final timer. The two reports of its worst path (runs record, Hold
+gap at the fast corner) differ by 3.76 ps of parasitics and 0.03 ps of
+timer: the router's extraction reads about 15% more capacitance on small
+nets than sign-off's, which slows a register into a short net. The core
+inputs carry a second term of 4.85 ps, because the flow's constraints
+refer them to the register that was nearest the mean clock arrival on
+placement estimates. Derates, uncertainty and common path credit are the
+same in both timers.
+
+The margin is applied by the last hold repair, on global-route estimates,
+so it must cover each endpoint's loss from that estimate to sign-off. On
+release 1.0's global-route database the worst loss was 14.8 ps, and 12 ps
+held only because no endpoint that lost over 10 ps was near the margin.
+The grade's flow therefore takes its global-route estimates from the
+extraction rules and reads its constraints again before each repair.
+The worst loss then falls to 10.0 ps, and ``HOLD_SLACK_MARGIN`` stays at
+12 ps with 2 ps over it. Without the change it would have to be 17 ps,
+which pads about twice as many endpoints. The flow's final hold figure is
+taken as up to 5 ps optimistic, and a layout that reads under 5 ps there
+is timed by sign-off before it goes further.
+
 Hold, IR drop and the crossing at 1.1 GHz
 -----------------------------------------
 
