@@ -1563,6 +1563,31 @@ which pads about twice as many endpoints. The flow's final hold figure is
 taken as up to 5 ps optimistic, and a layout that reads under 5 ps there
 is timed by sign-off before it goes further.
 
+Spare cells
+-----------
+
+The grade carries spare gates for metal-only ECOs: 423 gates in 47
+clusters, about 1.1% of the placed cells. A cluster holds one each of
+INVx2, BUFx2, NAND2x1, NOR2x1, AO21x1, AO22x1, OA21x2, OA22x2 and XOR2x1
+(LVT), with its inputs on a TIEHI and a TIELO cell of its own, so that an
+ECO finds both constants beside its gates. The spares are named
+``spare_REGION_INDEX_FUNCTION``, set dont_touch and fixed after the power
+grid and before global placement, so that placement, repair, the tree and
+fill leave them in place (``flow/spares.tcl``). No spare flop is placed:
+a fixed flop off every clock net would need a tree branch of its own in
+the ECO, and a dont_touch flop stops the tree builder.
+
+The script finds the regions from the rows and the macros: the south and
+north strips of the header bus, the spine (west end with the lookup and
+result logic, middle, east end with the update, ring and crossing logic),
+each of the eight bank channels and the ring corner under the east pins.
+Every point of every row lies within 25 um of a cluster, Manhattan. A fix
+then adds at most about 50 um of wire, from the old net to the spare and
+back, which at SS costs a BUFx2 about as much as one more gate level, so
+a path with one stage of slack to spare can take it. The script stops
+the floorplan stage when any row point is farther, and lists every spare
+with its place in ``spare_cells.txt`` of the reports.
+
 Hold, IR drop and the crossing at 1.1 GHz
 -----------------------------------------
 
