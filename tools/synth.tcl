@@ -52,11 +52,12 @@ set_keep_registers
 set rtl_options [list -top $top]
 foreach dir $include_dirs { lappend rtl_options -include $dir }
 read_rtl {*}$rtl_options {*}$sources
-if {[info exists option(sdc_dir)] && $option(sdc_dir) ne ""} {
-    read_sdc -read_dir $option(sdc_dir) $option(sdc)
-} else {
-    read_sdc $option(sdc)
+# sdc_dir lists the folders beyond the SDC's own that its sourced files may come from
+set sdc_options {}
+if {[info exists option(sdc_dir)]} {
+    foreach dir $option(sdc_dir) { lappend sdc_options -read_dir $dir }
 }
+read_sdc {*}$sdc_options $option(sdc)
 
 # SYNTHESIS
 file mkdir $option(out)

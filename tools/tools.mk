@@ -13,13 +13,14 @@ MACRO_LIBS  = $(PLATFORM_COPY)/lib/NLDM/fakeram_256x64.lib
 SYNTH_OUT   = $(FLOW_BUILD)/synth
 SYNTH_TOP   = tre
 
-# The flow SDC sources signoff's port-budget procedures from its folder.
+# The flow SDC sources signoff's port-budget procedures from its folder, and a grade's
+# SDC the release's from constraints/.
 SIGNOFF_SDC_DIR := $(patsubst %/bin/,%,$(dir $(realpath $(shell command -v signoff))))
 
 define run_synthesis
 	$(SYNTH_EXE) --run-record $(SYNTH_OUT)/run.json $(ROOT)/tools/synth.tcl \
 	    design=$(DESIGN_JSON) sdc=$(FLOW_SDC) out=$(SYNTH_OUT) \
-	    "libs=$(SYNTH_LIBS)" "macro_libs=$(MACRO_LIBS)" sdc_dir=$(SIGNOFF_SDC_DIR) threads=$(THREADS) \
+	    "libs=$(SYNTH_LIBS)" "macro_libs=$(MACRO_LIBS)" "sdc_dir=$(SIGNOFF_SDC_DIR) $(ROOT)/constraints" threads=$(THREADS) \
 	    > $(SYNTH_OUT)/synth.log 2>&1
 endef
 
