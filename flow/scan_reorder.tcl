@@ -72,13 +72,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
     dict set chains $chain [list $order [dict size $leaves]]
 }
 
-# Buffers that fed the old order and now drive nothing
+# Buffers that fed the old order and now drive nothing. Spare buffers also drive nothing,
+# and are kept by their dont_touch.
 set removed 0
 set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![is_repeater $inst]} continue
+        if {![is_repeater $inst] || [$inst isDoNotTouch]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
         odb::dbInst_destroy $inst
