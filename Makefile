@@ -32,11 +32,14 @@ endef
 
 SDC_FILES = $(sort $(wildcard constraints/*.sdc $(dir $(FLOW_SDC))*.sdc))
 CONFIG_FILES = $(sort flow/config.mk $(FLOW_CONFIG))
+# Floorplan hooks that only another configuration's settings name
+FLOORPLAN_HOOKS ?=
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
 RTL_FILES = $(call json_list,files) $(foreach dir,$(call json_list,inc),$(wildcard $(dir)/*))
 
 FLOORPLAN_SCRIPTS := $(CONFIG_FILES) flow/names.tcl flow/geometry.tcl flow/pins.tcl flow/scan_swap.tcl \
-                     flow/macros.tcl flow/taps.tcl flow/fixed_registers.tcl flow/pdn.tcl flow/sram_stacks.tcl flow/write_def.tcl
+                     flow/macros.tcl flow/taps.tcl flow/fixed_registers.tcl flow/pdn.tcl flow/sram_stacks.tcl flow/write_def.tcl \
+                     $(FLOORPLAN_HOOKS)
 PLACE_SCRIPTS     := $(CONFIG_FILES) flow/names.tcl flow/bar_delay_cells.tcl flow/scan_stitch.tcl flow/release_channels.tcl flow/place_report.tcl \
                      flow/stage_report.tcl flow/write_def.tcl
 CTS_SCRIPTS       := $(CONFIG_FILES) flow/names.tcl flow/cts_prepare.tcl flow/cts_repair.tcl flow/scan_reorder.tcl \
@@ -568,7 +571,8 @@ GRADE_FLOW     := $(GRADE_BUILD)/flow
 GRADE_SETTINGS  = FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) FLOW_CONFIG=flow/tre_1100.mk \
                   FLOW_SDC=constraints/tre_1100/tre_flow.sdc FUNC_SDC=constraints/tre_1100/tre_func.sdc \
                   SHIFT_SDC=constraints/tre_1100/tre_shift.sdc MACRO_POWER_MW=4.4 VIEWS=$(GRADE_BUILD)/views \
-                  SCAN_OUT=$(DFT_BUILD)/tre_1100_scan XCHECK_OUT=$(DFT_BUILD)/tre_1100_xcheck
+                  SCAN_OUT=$(DFT_BUILD)/tre_1100_scan XCHECK_OUT=$(DFT_BUILD)/tre_1100_xcheck \
+                  FLOORPLAN_HOOKS="flow/tre_1100_grid.tcl flow/spares.tcl"
 GRADE_TARGETS  := synth floorplan sram-supply place cts grt route final gds drop ci-place equiv equiv-final \
                   views views-read scan-test xcheck withdrawn-final hold-report
 
