@@ -586,3 +586,13 @@ $(GRADE_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
 
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_SETTINGS) $*
+
+# SPARE CELLS
+# flow/spares.tcl on the grade's floorplan before its grid, once as the flow runs it and
+# in the bad-input cases of tests/cases/spares.
+SPARES_ODB ?= $(GRADE_FLOW)/results/2_3_floorplan_tapcell.odb
+
+.PHONY: spares-cases
+spares-cases: THREADS = 4
+spares-cases:
+	SPARES_PNR='$(run_pnr)' SPARES_ODB=$(SPARES_ODB) sh tests/cases/spares/run.sh
