@@ -2,12 +2,9 @@
 # The release flow's settings, with the changes below
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# GLOBAL ROUTE
-# Estimates from the extraction rules and the constraints read again before each repair,
-# so that the 12 ps hold margin covers the loss from the last repair to sign-off (runs
-# record, Hold gap at the fast corner).
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tre_1100_grt.tcl
-export TRE_REREAD_SDC       = 1
+# FLOORPLAN
+# Spare gates for metal-only ECOs, fixed after the power grid
+export POST_PDN_TCL = $(FLOW_DIR)/tre_1100_grid.tcl
 
 # PLACEMENT
 # The grade's global route asks about 4% more of M6 than release 1.0's (164,700 against
@@ -15,3 +12,10 @@ export TRE_REREAD_SDC       = 1
 # placer's target for its route estimate is lowered by about as much, so that it spreads
 # the spine's cells further.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
+
+# GLOBAL ROUTE
+# Estimates from the extraction rules and the constraints read again before each repair,
+# so that the 12 ps hold margin covers the loss from the last repair to sign-off (runs
+# record, Hold gap at the fast corner).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tre_1100_grt.tcl
+export TRE_REREAD_SDC       = 1
