@@ -29,6 +29,7 @@ CHANNEL_UM = (16.5, 17.5)    # between the hi and lo macro of one bank
 SPINE_UM = (50.0, 60.0)      # between the south and north macro rows
 BACK_GAP_UM = 2.0            # between neighbouring pairs, back to back, a 1 um halo on each
 HALO_UM = 1.0
+SPARE_PREFIX = "spare_"      # spare gates and their ties for metal-only ECOs
 TOP_LAYER = "M7"
 CHAINS = 8
 RING_CHAIN = 7               # the other chains shift on clk
@@ -160,20 +161,24 @@ def check_utilization(report, block, values, stage):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     skipped = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
-    cells = macros = 0.0
+    cells = macros = spares = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         kind = master.getType()
         if kind in skipped or kind.startswith("ENDCAP"):
             continue
         area = microns(block, master.getWidth()) * microns(block, master.getHeight())
-        if master.isBlock():
+        if inst.getName().startswith(SPARE_PREFIX):
+            spares += area
+        elif master.isBlock():
             macros += area
         else:
             cells += area
     percent = 100 * (cells + macros) / core_area
     text = (f"{percent:.1f}% at {stage}: standard cells {cells:.0f} um2 (taps, fill and decap left out) and macros "
             f"{macros:.0f} um2 over the core's {core_area:.0f} um2 (target {UTILIZATION:g} within {UTILIZATION_TOLERANCE:g} points)")
+    if spares:
+        text += f"; spare cells ({spares:.0f} um2) left out as well"
     passed = abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE
     if values.get("CORE_UTILIZATION") and not values.get("DIE_AREA"):
         passed &= abs(float(values["CORE_UTILIZATION"]) - UTILIZATION) <= UTILIZATION_TOLERANCE

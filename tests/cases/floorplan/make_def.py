@@ -134,11 +134,20 @@ def build(folder, name, fault=None):
     for index in range(count):
         odb.dbInst.create(block, filler, f"logic{index}")
 
+    # SPARE GATES, 3% OF THE CORE
+    # The check knows spares by their names, not by their masters.
+    if fault in ("spares", "unmarked_spares"):
+        spare = database.findMaster("AO22x1_ASAP7_75t_L")
+        prefix = "spare_" if fault == "spares" else "eco_"
+        for index in range(int(0.03 * core / (spare.getWidth() * spare.getHeight() / UM / UM))):
+            odb.dbInst.create(block, spare, f"{prefix}{index}_ao22")
+
     odb.write_def(block, str(folder / f"{name}.def"))
 
 
 folder = Path(sys.argv[1])
 folder.mkdir(parents=True, exist_ok=True)
 for name, fault in (("good", None), ("unstitched", "unstitched"), ("bad_orientation", "orientation"), ("bad_pins", "pins"),
-                    ("bad_channel", "channel"), ("bad_halo", "halo"), ("bad_chain", "chain")):
+                    ("bad_channel", "channel"), ("bad_halo", "halo"), ("bad_chain", "chain"), ("spares", "spares"),
+                    ("unmarked_spares", "unmarked_spares")):
     build(folder, name, fault)

@@ -37,6 +37,8 @@ expect bad_pins 1 "pin_sides routing_layers"
 expect bad_channel 1 "channels macro_rows"
 expect bad_halo 1 "halos"
 expect bad_chain 1 "scan_chains"
+expect spares 0 ""
+expect unmarked_spares 1 "utilization"
 expect missing 2 ""
 
 if [ "$failures" -ne 0 ]; then
