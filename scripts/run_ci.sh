@@ -72,6 +72,9 @@ step grt_overflow_cases sh tools/grt_overflow_cases.sh
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make ci-place
+# The grade's spares script on release 1.0's floorplan, whose rows, macros, taps and fixed
+# registers the grade shares
+step spares_cases make spares-cases SPARES_ODB=build/flow/results/2_3_floorplan_tapcell.odb
 step sram_supply make sram-supply
 step floorplan python3 scripts/check_floorplan.py --def build/flow/tre_global_place.def --floorplan-def build/flow/results/2_floorplan.def
 step withdrawn python3 scripts/check_withdrawn.py build/flow/results/1_synth.v build/flow/tre_global_place.def
