@@ -1588,6 +1588,22 @@ a path with one stage of slack to spare can take it. The script stops
 the floorplan stage when any row point is farther, and lists every spare
 with its place in ``spare_cells.txt`` of the reports.
 
+Routing of the grade
+--------------------
+
+The grade keeps release 1.0's layer adjustments in global routing (M4
+0.20 and M6 0.15 of the tracks kept back, 0.25 on the other layers), with
+the edges that need them named from the grade's own congestion map. At
+the platform's 0.25 on M4 and M6, the grade's global route leaves 96 gcell
+edges over the derated capacity (65 on M6, 14 on M4, 17 on M2), all
+horizontal and all with free tracks: over the pin columns of the central
+macros (x about 89 and 120 um, banks 1, 2, 5 and 6, where the release
+found the SRAM stacks' pads on M5 to M7), and in two parts of the spine,
+x 50 to 77 um (the map read and select) and x 170 to 185 um (the update
+window and the engine). With the release's adjustments no edge is over,
+once the placer's target for its route estimate is 0.75 (0.8 in the
+release), since the grade's route asks about 4% more of M6.
+
 Hold, IR drop and the crossing at 1.1 GHz
 -----------------------------------------
 
