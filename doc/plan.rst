@@ -1599,8 +1599,8 @@ edges over the derated capacity (65 on M6, 14 on M4, 17 on M2), all
 horizontal and all with free tracks: over the pin columns of the central
 macros (x about 89 and 120 um, banks 1, 2, 5 and 6, where the release
 found the SRAM stacks' pads on M5 to M7), and in two parts of the spine,
-x 50 to 77 um (the map read and select) and x 170 to 185 um (the update
-window and the engine). With the release's adjustments no edge is over,
+x 50 to 77 um (among the channel-mouth registers of banks 0 and 1 and the
+copy buffer) and x 170 to 185 um (around bank 3's channel mouth). With the release's adjustments no edge is over,
 once the placer's target for its route estimate is 0.75 (0.8 in the
 release), since the grade's route asks about 4% more of M6.
 
