@@ -1423,8 +1423,9 @@ seen at the pins with the clocks of this plan:
 - The register block's copy of the engine's table not loaded by a FLIP. It
   is read only while the engine is busy, which after a software FLIP lasts
   at most six core cycles, and the next register access reaches the core at
-  least about 40 core cycles later (two ring cycles of crossing handshake at
-  10 ns).
+  least five ring cycles later (the ring side samples the acknowledge,
+  lowers the request, samples the acknowledge low and only then raises a
+  new request), 50 core cycles at 1.0 GHz and 55 at 1.1 GHz.
 - The core reset of one bank's copy-read valid flag lost. It differs only in
   the first cycle of a core reset with a copy read in flight, and what it
   can change there (copy buffer entry 0 and registers that are loaded again
@@ -1487,8 +1488,8 @@ crossings (bound)      100%     1.0 ns       0.909 ns
 In shift mode every port but the scan ports keeps the tightest functional
 budget, 364 ps in and 410 ps out, as release 1.0 keeps 400 and 450 ps. A
 register-to-register stage loses 91 ps: with 30 ps of uncertainty and about
-80 ps of flop clock-to-output and setup, it has about 800 ps of logic and
-wire at SS instead of about 890 ps.
+80 ps of flop clock-to-output and setup, and 5% OCV on what is left, it
+has about 760 ps of logic and wire at SS instead of about 850 ps.
 
 Profile of release 1.1's layout
 -------------------------------
@@ -1501,10 +1502,12 @@ address into the map descriptors (-47.9 ps, 519 endpoints, in both modes),
 the register read into the crossing's read data (-53.8 ps), the descriptor
 ownership checks (-36.7 ps), the L1 map read (-27.8 ps), the L6 merge
 (-25.7 ps), the update clock-gate enables (-18.9 ps) and one L3 write-data
-pin (-4.4 ps). Every one is limited by logic depth, in cells that
+pin (-4.4 ps). Every one is limited mainly by logic depth, in cells that
 synthesis mapped for a 1.0 ns clock, mostly RVT. None is limited by a
-wire or by clock arrival, and the SRAM read, decode and compare, key
-broadcast, ports and header bus meet as they are. Hold meets at FF in both
+wire. The register-to-register misses also launch from gated registers
+that the tree reaches 34 to 49 ps after their ungated capture registers.
+The SRAM read, decode and compare, key broadcast, ports and header bus
+meet as they are. Hold meets at FF in both
 modes.
 
 Closure plan
@@ -1527,10 +1530,12 @@ The levers are taken cheapest first, and each is judged at global route.
   data registers of the crossing are placed toward the middle of the
   spine, since their loads are the map descriptors at the west end and the
   register block at the east end.
-- Clock arrival. No useful skew is planned. The clock arrives within 14 ps
-  at SS over every register, and no failing path is limited by it. A skew
-  is added only where a report shows the gain, with hold at FF timed in
-  the same run.
+- Clock arrival. No useful skew is planned. The gated launch registers of
+  the failing paths are reached up to 49 ps after their capture registers,
+  which the tree builder's balance does not remove at this skew bound, and
+  the paths are to meet with that skew by their logic. A skew is added
+  only where a report shows the gain, with hold at FF timed in the same
+  run.
 - Floorplan and macros. Unchanged. The outline and pins are frozen, and no
   class is limited by a wire.
 - RTL. No change is planned. One would come only where a report shows
@@ -1560,8 +1565,10 @@ extraction rules and reads its constraints again before each repair.
 The worst loss then falls to 10.0 ps, and ``HOLD_SLACK_MARGIN`` stays at
 12 ps with 2 ps over it. Without the change it would have to be 17 ps,
 which pads about twice as many endpoints. The flow's final hold figure is
-taken as up to 5 ps optimistic, and a layout that reads under 5 ps there
-is timed by sign-off before it goes further.
+taken as up to 5 ps optimistic. Since the worst extraction term on
+release 1.0 was 4.96 ps, every layout of the grade is timed by sign-off
+(``--only slack,electrical``) before it goes further, whatever its flow
+figure.
 
 Spare cells
 -----------
@@ -1607,8 +1614,8 @@ release), since the grade's route asks about 4% more of M6.
 Hold, IR drop and the crossing at 1.1 GHz
 -----------------------------------------
 
-- Hold. SLVT cells and a faster clock tree make the short paths faster,
-  so hold at FF is repaired by the flow as in release 1.0, with the margin
+- Hold. SLVT cells make the short paths faster, so hold at FF is repaired
+  by the flow as in release 1.0, with the margin
   given in section Hold margin of the grade. The hold buffers are counted
   by interface on the final layout (``make grade-hold-report``).
 - IR drop. Each SRAM is taken as 4.4 mW. The logic's power scales with
@@ -1616,9 +1623,13 @@ Hold, IR drop and the crossing at 1.1 GHz
   and the static drop from 0.46% to about 0.5% per rail, against 2%. The
   grid is release 1.0's.
 - Crossing. The crossing's bound is one core period (0.909 ns) without
-  clock latency. The request and acknowledge synchronizers have two core
-  cycles of 0.909 ns to resolve instead of 1.0 ns, against a ring clock
-  that is unchanged. The minimum core reset of 32 cycles lasts 29.1 ns,
+  clock latency. The held data is used at the third core edge after the
+  request is sampled, so the bound keeps about one period of margin. The
+  request synchronizer on ``clk`` has one core period less its flop's
+  clock-to-output and setup to resolve, about 0.83 ns instead of 0.92 ns.
+  The acknowledge synchronizer runs on ``ring_clk`` and keeps its 10 ns.
+  The kit gives no metastability data, so no MTBF figure is computed for
+  the shorter window. The minimum core reset of 32 cycles lasts 29.1 ns,
   which still covers the 23 ns that the ring side can take to lower a
   request (section Register ring and core register block). The
   testbench runs at ``+period_ns=0.909``, so both clocks keep the grade's

@@ -86,8 +86,13 @@ Worst path of each failing class
   157 ps at the macro pin. Cause: a hold delay cell on a setup-critical
   pin.
 
-Every failing class is logic depth in cells that synthesis chose for a 1.0
-ns clock, most of them RVT. None is limited by a wire, by fanout alone or
-by clock arrival: clock latency at the registers spreads by 14 ps at SS.
+Every failing class is mainly logic depth in cells that synthesis chose for
+a 1.0 ns clock, most of them RVT. None is limited by a wire or by fanout
+alone. Clock arrival adds to the register-to-register misses: each of them
+launches from a register behind a clock gate, which the tree reaches at
+252 to 257 ps at SS, and is captured by an ungated register at 205 to 221
+ps, so 34 to 49 ps of each miss is launch against capture (read data 49
+ps, L6 41 ps, L3 37 ps, L1 34 ps). Over all registers the arrivals spread
+by 27.3 ps at SS, and the port registers lie within 14.2 ps of the mean.
 The SRAM read (L4), decode and compare (L5), the key broadcast, the ports
 and the header bus meet at 0.909 ns as laid out for 1.0 GHz.
