@@ -361,3 +361,96 @@ out of the log, and the clear rule consistent between ``ERR_LOG`` and
        releases apart.
      - Not tested.
 
+
+
+1.1 GHz grade review
+====================
+
+The plan of the 1.1 GHz grade (plan, section Speed grade 1.1 GHz) was
+reviewed by one reviewer with no part in it, who read the requirements,
+the plan, the profile of release 1.1's layout, the hold gap record, the
+grade's limits and sign-off settings and the constraints, and the RTL
+where a case needed it. The review looked for faults against the budgets
+at 0.909 ns. It recomputed the port budgets (364, 410, 500, 410 and 455
+ps), the map flip (a flip at the end of cycle F reaches the lookups of F
+onwards, and the last old-version lookup has its L3 slot in F+2, before
+the first clear write in F+4), the crossing bound (about one period of
+margin), the 32-cycle reset (27.3 ns at 0.909 ns against the 20 ns that it
+must cover), IR drop (about 131 mW, about 0.56% per rail) and the spares
+(47 clusters of 9 gates, 1.08% of the placed cells), and found them sound.
+Its findings, G1 to G6, and what answers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - decision
+     - covered by
+   * - G1
+     - The locked testbench at ``+period_ns=0.909`` fails three of its
+       twelve runs, all of which pass at 1.0 ns. At a 1 ps precision the
+       half period of 454.5 ps rounds to 455 ps, and ``err_log`` predicts
+       the cycle of a timed access from the simulation time, which then
+       drifts about a cycle per microsecond. ``reset_core`` and
+       ``migrate_cmds`` count fixed numbers of core cycles for ring
+       accesses that assume a core clock ten times the ring clock's (the
+       ``CLEAN`` read's lead, 27 status read cycles), and also fail at
+       0.908 and 0.910 ns.
+     - high
+     - The bench is locked while the grade is closed, so it is not
+       changed. The three runs stay in the grade's sign-off and are listed
+       as misses, with the cause in the bench's timing and not in the
+       design (signoff/pending). The fix belongs to the bench: a finer
+       time precision, cycles counted from the core clock, and the lead
+       and read counts derived from the ratio of the two periods.
+     - Sign-off of ``tre_1100``, bench and gate simulation (the runs
+       record, Speed grade 1.1 GHz)
+   * - G2
+     - The stage budget at 0.909 ns left out the 5% OCV: about 760 ps of
+       logic and wire, not 800, so the L6 estimate of 670 ps keeps about
+       90 ps.
+     - low
+     - Plan corrected.
+     - The grade's profile and sign-off slack
+   * - G3
+     - The profile gave 14 ps as the spread of the clock over every
+       register, which is the port registers' deviation from the mean.
+       Over all registers the spread is 27.3 ps, and the failing paths of
+       the profile launch from gated registers 34 to 49 ps after their
+       capture registers, so clock arrival is part of those misses. The
+       grade's tree is also slower, not faster (mean 278.8 against 236.0
+       ps at SS).
+     - low
+     - Profile and plan corrected. The grade's layout meets every class
+       with that skew.
+     - The grade's profile by class and its clock report
+   * - G4
+     - The plan gave both synchronizers two core cycles to resolve. The
+       acknowledge synchronizer runs on ``ring_clk`` and keeps 10 ns; the
+       request synchronizer has one core period less its flop's
+       clock-to-output and setup, about 0.83 ns instead of 0.92 ns, and
+       no MTBF is given for it across 256 copies.
+     - low
+     - Plan corrected. The kit gives no metastability data, so no MTBF
+       is computed, and the plan says so.
+     - Not tested; analysis only.
+   * - G5
+     - The mutant survivor argument counted about 40 core cycles between
+       register accesses as two ring cycles, which are 22 core cycles at
+       0.909 ns. The handshake needs at least five ring cycles, 55 core
+       cycles, against at most six cycles of engine activity after a FLIP.
+     - low
+     - Plan corrected; the conclusion holds.
+     - The mutant check of ``tre_1100``
+   * - G6
+     - The rule that a flow hold figure under 5 ps calls for sign-off
+       timing left 0.04 ps over the worst extraction term seen on release
+       1.0 (4.96 ps).
+     - low
+     - Every layout of the grade is timed by sign-off before it goes
+       further, whatever its flow figure.
+     - ``signoff run --only slack,electrical`` on each grade layout (runs
+       record)
