@@ -403,7 +403,7 @@ Its findings, G1 to G6, and what answers each:
      - The bench is locked while the grade is closed, so it is not
        changed. The three runs stay in the grade's sign-off and are listed
        as misses, with the cause in the bench's timing and not in the
-       design (signoff/pending). The fix belongs to the bench: a finer
+       design (the testbench's pending list). The fix belongs to the bench: a finer
        time precision, cycles counted from the core clock, and the lead
        and read counts derived from the ratio of the two periods.
      - Sign-off of ``tre_1100``, bench and gate simulation (the runs
