@@ -134,6 +134,52 @@ fast corner`_.
      - 0
      - 5,808
 
+   * - 1.1 GHz grade, profile of release 1.1's layout (`Speed grade 1.1 GHz: profile of release 1.1's layout`_)
+     - timing only
+     - 38,383
+     - -40.4
+     - -7,654
+     - +3.3
+     - 
+     - 
+     - 5,808
+   * - 1.1 GHz grade, run 1: synthesis at 0.909 ns (`Speed grade 1.1 GHz`_)
+     - global route
+     - 39,131
+     - +23.9 (flow)
+     - 0
+     - +12.0 (flow)
+     - 3
+     - 
+     - 5,838
+   * - 1.1 GHz grade, run 2: hold estimates (`Speed grade 1.1 GHz`_)
+     - global route
+     - 38,442
+     - +25.3 (flow)
+     - 0
+     - +12.0 (flow)
+     - 3
+     - 
+     - 5,809
+   * - 1.1 GHz grade, run 3: route target (`Speed grade 1.1 GHz`_)
+     - GDS
+     - 38,471 (flow)
+     - +33.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 5,847
+   * - 1.1 GHz grade, run 4: spare cells (`Speed grade 1.1 GHz`_)
+     - GDS
+     - 39,293
+     - +32.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,940
+
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst
 .. include:: first_routed.rst
@@ -148,3 +194,5 @@ fast corner`_.
 .. include:: eco.rst
 .. include:: hold_buffers.rst
 .. include:: hold_gap.rst
+.. include:: tre_1100_profile.rst
+.. include:: tre_1100.rst

@@ -1,0 +1,226 @@
+Speed grade 1.1 GHz
+===================
+
+The grade is a new layout of release 1.1's RTL at a core clock of 0.909
+ns, in release 1.0's outline and pins (plan, section Speed grade 1.1 GHz).
+Its first lever, synthesis at the grade's period, closed setup in the
+router's timer on the first layout, so the later runs dealt with the
+global route, the hold margin and the spare cells. Every run below ran the
+whole grade flow (``make grade-grt`` or ``make grade-final``, about four
+minutes on 6 to 8 cores), and each layout that reached the final stage was
+timed by sign-off (``--only slack,electrical``) in its own output folder.
+
+=====================================  ==========  =========  ==========  ========  ===========  ======  ==========
+run                                    stage       cells      setup (ps)  hold FF   hold         over-   sign-off
+                                       reached                            (ps)      buffers      flow    setup/hold
+=====================================  ==========  =========  ==========  ========  ===========  ======  ==========
+1 synthesis at 0.909 ns                global      39,131     +23.9       +12.0     2,848        3       
+                                       route
+1, routed outside the flow's gate      final       39,131     +29.0       +8.5      2,848        (3)     met, 36 of
+                                                                                                         36 items
+2 estimates from the extraction        global      38,442     +25.3       +12.0     2,187        3       
+rules, constraints read again          route
+3 placer's route target 0.75           final       38,471     +26.5       +5.2      2,585        0       +33.2/+4.3
+4 spare cells                          final       39,198     +21.9       +10.4     2,585        0       see below
+=====================================  ==========  =========  ==========  ========  ===========  ======  ==========
+
+Setup is at SS and hold at FF in the router's timer at the stage reached.
+Overflow counts the gcell edges over the derated capacity at the end of
+global routing, which stops the flow before detailed routing.
+
+Run 1: synthesis at the grade's period
+--------------------------------------
+
+Synthesis at 0.909 ns gave 29,063 standard cells (release 1.0: 28,985),
+6.5% of them SLVT. Placement read -153.2 ps with ideal clocks, the tree
+and its repair +32.7 ps, and the global route +23.9 ps, against +24.3 ps
+for release 1.0 at 1.0 ns. So every class of the profile closed by its
+mapping alone, and no other timing lever of the plan was needed. The
+global route stopped with three gcell edges one track over the derated
+capacity, in the spine::
+
+    5_1_grt
+      setup WNS slow      23.9 ps
+      hold WNS fast       12.0 ps
+      cells              39131
+      hold buffers        2848
+      overflow        3 tracks on 3 gcell edges over the derated capacity
+
+To learn what the layout would give, we routed a copy of it past the
+flow's overflow gate, outside the flow: 0 routing markers, +29.0 ps and
++8.5 ps in the router's timer, and sign-off's slack check passed in both
+modes at both corners. That copy is not a layout of the grade.
+
+The global-route repair had swapped or resized 10,523 cells for three
+endpoints within the setup margin, and then found 750 endpoints under the
+hold margin and inserted 751 hold buffers. On release 1.0 the same step
+inserted 396.
+
+Run 2: hold estimates
+---------------------
+
+The hold gap record (Hold gap at the fast corner) found that the router's
+global-route estimate differs from sign-off's extraction by up to 14.8 ps
+of hold on release 1.0, and by 10.0 ps once the estimates follow the
+extraction rules. The grade's global-route hook sets them so, and the
+constraints are read again before each repair so that the port reference
+follows the tree (``flow/tre_1100_grt.tcl``, ``TRE_REREAD_SDC``). The
+global-route repair then inserted 90 hold buffers instead of 751, and the
+layout has 2,187 in all. The three edges over the derated capacity stayed,
+in other places of the spine (x 72, 82 and 178 um).
+
+Run 3: the placer's route target
+--------------------------------
+
+The grade's global route asked 164,700 tracks of M6 against 158,200 for
+release 1.0, about 4% more, and its last edges over the derated capacity
+were horizontal ones in the spine. We lowered the placer's target for its
+route estimate from 0.8 to 0.75, so that it swells the spine's cells
+earlier. No edge was left over, and setup at global route fell to +16.3
+ps. The routed layout gave 0 markers, +26.5 ps and +5.2 ps in the router,
+and +33.2 ps and +4.3 ps at sign-off.
+
+Run 4: spare cells
+------------------
+
+The 423 spare gates in 47 clusters were fixed after the grid (plan,
+section Spare cells), with their 94 tie cells. Global route left no edge
+over the derated capacity, and the final layout has 39,198 cells, setup
++21.9 ps and hold +10.4 ps in the router, 0 routing markers and 4.9% SLVT.
+Every spare kept its place through placement, the tree, repair and fill
+(``spare_cells.txt``, and the DEF's 517 spare and tie instances).
+``runs/tre_1100_layout.png`` draws the layout with the clusters in red.
+
+At the platform's layer adjustments of 0.25 on M4 and M6, this placement's
+global route leaves 96 edges over the derated capacity (65 on M6, 14 on
+M4, 17 on M2), drawn in ``runs/tre_1100_congestion_platform.png``: over
+the pin columns of the central macros and in two parts of the spine. With
+release 1.0's adjustments none is left (``runs/tre_1100_congestion.png``).
+
+Timing by class before and after
+--------------------------------
+
+``make grade-profile`` on release 1.1's layout and ``make
+grade-profile-final`` on run 4's, functional mode, setup at SS in the
+router's timer (ps; endpoints below 0 in brackets):
+
+=================================  ===============  ===============
+class                              release 1.1      grade, run 4
+=================================  ===============  ===============
+lookup inputs (L0)                 +163.5           +176.8
+map read and bank select (L1)      -27.8 (7)        +22.4
+key broadcast (L2)                 +190.9           +317.8
+channel mouth and SRAM pins (L3)   -4.4 (1)         +144.2
+SRAM read (L4)                     +68.5            +103.3
+decode and compare (L5)            +6.5             +109.4
+result merge (L6)                  -25.7 (26)       +109.1
+result outputs                     +77.5            +140.5
+update inputs (U0)                 -13.5 (1)        +30.8
+``update_ready`` output            +78.8            +61.0
+update resolve and window          -18.9 (1)        +36.3
+map and migration control          -47.9 (1,042)    +21.9
+ring crossing                      -53.8 (3)        +58.8
+ring node and outputs              +713.1           +721.4
+header bus                         +79.8            +110.9
+scan outputs                       +165.7           +110.1
+all                                -53.8 (1,081)    +21.9
+=================================  ===============  ===============
+
+In shift mode the grade's worst setup is +25.4 ps (the crossing bound),
+and hold at FF is +8.9 ps in both modes with the grade's constraints read
+afresh.
+
+Vt mix and hold buffers
+-----------------------
+
+``scripts/slvt_share`` on the final DEF::
+
+    cells 39293  LVT 11523  RVT 25859  SLVT 1911  SLVT share 4.9% (limit 25%)
+
+The synthesized netlist holds 6.5% SLVT and the placed one 10.5%. The
+repairs after the tree trade most of it back for RVT, where the paths have
+slack, so the final layout keeps 4.9%, far under the 25% allowed.
+
+``make grade-hold-report`` counts 2,585 hold buffers (6.6% of the cells,
+183.3 um^2), 2,574 of them HB delay cells:
+
+=========  ============================  =======  =========  =========  ===========
+interface  cause                         buffers  endpoints  delay per  margin only
+                                                             endpoint
+=========  ============================  =======  =========  =========  ===========
+lookup     input port                    198      195        39.3       3
+update     input port                    201      174        31.5       67
+header     input port                    816      513        44.9       1
+ring       input port                    1        1          13.1       1
+scan       input port                    9        6          45.4       0
+internal   SRAM input                    12       12         38.4       7
+internal   register to register          899      896        13.9       870
+internal   scan shift                    449      449        18.3       359
+=========  ============================  =======  =========  =========  ===========
+
+Release 1.0's closure layout has 2,418. Of the grade's endpoints, 1,308
+meet hold at FF without their buffers and were padded for the 12 ps margin
+alone, most of them register-to-register and scan shift paths.
+
+Sign-off of run 4
+-----------------
+
+``signoff run signoff/tre_1100.toml`` on run 4's layout, before the misses
+were listed (30 minutes on 8 cores)::
+
+    PASS  frozen       4 of 4 items passed, 168 s
+    PASS  slack        36 of 36 items passed, 195 s
+    PASS  clocks       16 of 16 items passed, 1762 s
+    PASS  ir           2 of 2 items passed, 1785 s
+    PASS  drc          3 of 3 items passed, 1735 s
+    FAIL  bench        13 of 16 items passed, 1476 s
+        fail run/test=reset_core: BENCH FAIL 1 errors, first: CLEAN reads 00ff about cycle 252 after the reset,
+             expected 0000 (interface note, section Core reset alone: all ones from cycle 257)
+        fail run/test=migrate_cmds: BENCH FAIL 1 errors, first: status reads around the flips found drain 0 times
+             and idle 8 times; they did not meet the flips
+        fail run/test=err_log: BENCH FAIL 12 errors, first: bench: timed access executed in cycle 3449, planned
+             for cycle 3452
+    FAIL  gatesim      18 of 24 items passed, 1642 s   (the same three runs on both netlists)
+    ERROR coverage     1 of 2 items passed, 1533 s     (run test=reset_core does not pass)
+    ERROR mutants      0 of 1 items passed, 1627 s     (with no mutant on, run test=reset_core does not pass)
+    figures: power_mw=131.35 period_ns=0.909 setup_slack_ns=0.032081 hold_slack_ns=0.009349
+             ir_drop_pct=0.577 placed_cells=39293 cell_area_um2=5940.3 die_area_um2=31211
+    SIGNOFF FAIL tre_1100 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, record
+
+Setup meets by +32.1 ps in the functional mode and +36.1 ps in shift at
+SS, and hold by +9.3 ps at FF in both. The frozen check found release
+1.0's ports, pins, pin order and outline unchanged. Power on the workload
+is 131.4 mW (119.8 mW of it in the sixteen SRAMs) and the static drop 0.58% (4.04 mV), an estimate since
+the SRAM has a typical view only. The record check had no row for the
+grade yet.
+
+The three bench runs are the locked testbench's, and the failures are in
+its timing at 0.909 ns, not in the design. Each stops on the bench's own
+bookkeeping of when a ring access lands. ``err_log`` plans its accesses
+from the simulated time over the period, which at a precision of 1 ps
+rounds the half period to 455 ps and drifts. ``reset_core`` reads ``CLEAN``
+after cycle 257 and gets the all-ones value that the interface note gives
+from there, while it expects the value of the cycles before, since its
+lead in core cycles assumes a core clock ten times the ring clock's.
+``migrate_cmds`` checks that its status reads met the flips, and they no
+longer do at the new ratio. All three pass at 1.0 ns on the same RTL
+(release 1.1's sign-off). Coverage and mutants need every run to pass and
+make no figure. The rows stand in the testbench's pending list, and the
+bench is not changed while it is locked.
+
+What failed or went unchecked
+-----------------------------
+
+- Bench, gate simulation, coverage and mutants of the grade are open,
+  for the cause above. Coverage and mutants of the same RTL and bench at
+  1.0 ns are release 1.1's (98.5% of lines, 98.0% of branches, 29 of 30
+  and 20 of 20 mutants).
+- No attempt changed the clock tree, the Vt settings or the floorplan:
+  synthesis at the grade's period closed setup, so the later levers of the
+  plan were not tried.
+- Run 1's routed copy passed the flow's overflow gate by hand and is not
+  a layout of the grade. Its sign-off clock check was stopped unfinished.
+- The spares are not stitched into any function and were not used in an
+  ECO here, and no spare flop was placed.
+- The SRAM figures of power and drop are estimates (typical-only view,
+  4.4 mW per macro from the limits).
