@@ -151,3 +151,68 @@ on the routed layout of release 1.0. For the pipe:
   are unchanged.
 - The block's drop is unchanged at 0.46% (release run), and its power at
   the workload's activity is 119.4 mW, as before (estimates, as above).
+
+Speed grade 1.1 GHz (release 2.0)
+=================================
+
+Release 2.0 is release 1.1's block (``ERR_LOG`` included) laid out again
+for a core clock of 1.1 GHz (0.909 ns). For the pipe:
+
+- What stays the same: the function and registers of release 1.1, the
+  lookup latency of 7 cycles, the ports and their order, the outline, and
+  the supply straps. The grade's abstract was compared with release 1.0's
+  by the view reader and has the same outline (209.034 by 149.310 um), the
+  same 1,487 signal pins with their layers and shapes, and the same 81
+  straps on M9. The sign-off of the grade compared ports, pins, pin order
+  and outline with release 1.0's layout and found no change. The pin
+  tracks and the origin rule above hold as they are.
+- Clocks: ``clk`` at 1.1 GHz, ``ring_clk`` at 100 MHz, scan shift at 200
+  MHz on both. The minimum core reset stays 32 ``clk`` cycles, 29.1 ns.
+- The views are new (``make grade-views`` writes them to
+  ``build/tre_1100/views``), and the timing models must be taken with the
+  grade's GDS and netlist. Models of the shift mode are written too, as
+  ``tre_slow_shift.lib`` and ``tre_fast_shift.lib``.
+
+Port budgets at 1.1 GHz keep their share of the core cycle, counted from
+the mean clock arrival at the block's registers as before:
+
+=========================  ==============  ================  =================
+interface                  clock           input budget      output budget
+=========================  ==============  ================  =================
+lookup and result (west)   ``clk``         364 ps            410 ps
+update (east)              ``clk``         500 ps            410 ps
+header bus (south, north)  ``clk``         455 ps            455 ps
+register ring (east)       ``ring_clk``    4 ns              4 ns
+scan chains (east)         of the chain    40% of the period 40% of the period
+=========================  ==============  ================  =================
+
+The view reader timed 20 ports of every interface on the grade's layout
+at both corners in the functional mode (24 with the scan ports in shift),
+and each model gives the block's figures within 0.63 ps in the functional
+mode and 0.67 ps in shift. The clock tree delay from ``clk`` to
+the registers is 266 to 292 ps at the slow corner and 165 to 183 ps at the
+fast one, and from ``ring_clk`` 72 to 74 ps and 43 to 45 ps (flow clock
+report of the grade's layout), about 40 ps more than in release 1.0 on
+``clk``. The top's tree must allow for it.
+
+Power on the testbench's workload is 131.4 mW at the grade's clock, with
+each SRAM taken as 4.4 mW, against 119.4 mW for release 1.0. The block's
+own static drop is 0.58% (4.04 mV) with every M9 strap held at the rail.
+That is over the 0.5% that release 1.0 kept for the block, so the grids
+above it have 1.42% per rail. Both figures rest on the SRAM's typical-only
+view and are estimates.
+
+The layout carries 423 spare gates for metal-only changes, in 47 clusters
+of one INVx2, BUFx2, NAND2x1, NOR2x1, AO21x1, AO22x1, OA21x2, OA22x2 and
+XOR2x1 each, every input on a TIEHI or TIELO cell of its cluster. They are
+named ``spare_REGION_INDEX_FUNCTION`` and lie in the spine, the eight bank
+channels, the header strips and the ring corner, so that every row point
+is within 25 um of a cluster (plan, section Spare cells). They drive
+nothing and appear in the netlist, the DEF and the GDS. There is no spare
+flop.
+
+Not signed off: the locked testbench fails three of its runs at 0.909 ns
+for reasons in its own timing (runs record, Speed grade 1.1 GHz), so the
+grade's bench, gate simulation, coverage and mutant checks are open. The
+layout's timing, electrical, drop, DRC, LVS, equivalence and frozen pin
+checks pass.
