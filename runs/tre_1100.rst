@@ -90,6 +90,12 @@ over the derated capacity, and the final layout has 39,198 cells, setup
 Every spare kept its place through placement, the tree, repair and fill
 (``spare_cells.txt``, and the DEF's 517 spare and tie instances).
 ``runs/tre_1100_layout.png`` draws the layout with the clusters in red.
+Sign-off's structure check finds no constant output, unread input or
+undriven net among the spares, since their outputs drive no net. An
+``[[allow]]`` entry naming ``spare_*`` as constant outputs failed that
+check as matching no finding (``--only structure``, 34 s), so the
+configuration lists none. Equivalence, the RTL comparison and the
+crossings check pass with the spares in the netlist.
 
 At the platform's layer adjustments of 0.25 on M4 and M6, this placement's
 global route leaves 96 edges over the derated capacity (65 on M6, 14 on
