@@ -1638,3 +1638,27 @@ Hold, IR drop and the crossing at 1.1 GHz
   and bank select stay one cycle (L1). At 0.909 ns L1 is one of the failing
   classes, and it must meet in the grade's layout without a change to the
   pipeline.
+
+Verification of the grade
+-------------------------
+
+The grade runs release 1.1's testbench unchanged, with the runs and seeds
+of release 1.1's sign-off and ``+period_ns=0.909``. Nine of its twelve
+runs pass, the workload among them (2,000 lookups per 1,000 cycles, a
+latency of 7 cycles with a spread of 0, and 256 idle source cycles for a
+migration). Three fail in the bench's own timing of ring accesses and
+pass at 1.0 ns on the same RTL:
+
+- ``err_log`` plans its timed accesses from the simulated time over the
+  period. At a precision of 1 ps the half period of 454.5 ps becomes 455
+  ps, and the plan drifts about a cycle a microsecond.
+- ``reset_core`` and ``migrate_cmds`` count fixed numbers of core cycles
+  for ring accesses (the lead of the ``CLEAN`` read after a core reset,
+  27 status read cycles around a flip) that assume a core clock ten times
+  the ring clock's.
+
+The bench is locked while the grade is closed, so the three runs stay in
+and are listed as misses, with the gate simulations, coverage and mutants
+that repeat them. Release 1.1's patched bench also runs at ``BANKS`` 7 and
+9 (``make eco-banks-test``), with an error in bank 8 logged and read back
+at 9 banks.
