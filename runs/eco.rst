@@ -202,6 +202,48 @@ Not checked or not run
   bench was not run at 7 or 9 banks in this run. ``make eco-banks-test``
   now runs it there, and at 9 banks the random run with seed 5 logs an
   error in bank 8 and reads it back (``ERR_LOG`` c80b, bank 8, row 11).
+- Random seed 7 of the patched bench fails at ``BANKS`` = 9 because of the
+  bench, and the design is right. Seeds 1 to 30 pass at 7 and 8 banks. The
+  write at issue is a random descriptor write of banks 2 and 0 to table 6,
+  version 1, half 1 (0x1B, data f02f), which the core executes in cycle
+  9946. Bank 0 was released by the flip of table 0 after its migration. The
+  design flipped at the edge that ends cycle 9682, two cycles after the last
+  copy write, wrote the clear of bank 0 in cycles 9686 to 9941 and shows it
+  clean from 9942, as the plan allows (sections Migration engine and Clean
+  banks and the clear engine). In cycle 9946 the register block sees the
+  clean mask 100000101 and the owned mask 011111010 (bits 8 to 0), with bank
+  0 named by no version of table 6, and accepts the write with code 0
+  (interface note, section Result codes). The model only knows the flip to
+  lie in cycles 9681 to 9686, so it can only place the end of the clear
+  between 9941 and 9954. Its descriptor check treats that unknown state as
+  not clean and predicts code 6. The random test skips a bank in that state,
+  but it makes this check when it picks the data, in cycle 9922, while bank
+  0 was still being cleared. Every later error follows from table 6, whose
+  inactive version the design changed and the model did not.
+- The fix belongs to the bench: check the guard again just before the
+  write, or leave out of the random writes any released bank that is not
+  surely clean. The random MIGRATE has the same guard. The bench is locked,
+  so nothing was changed. Bank 8 plays no part (clean and unowned
+  throughout), and neither does the ``ERR_LOG`` logic. The ninth bank and
+  the patched random test only change the random stream, which is why
+  release 1.0's seed 7 is another run.
+- A probe bound into the bench, not kept, listed every descriptor write
+  and MIGRATE that the core executed while a bank it newly names was in
+  the model's window:
+
+  =======================  =======  =============================================
+  bench and ``BANKS``      seeds    writes in the window
+  =======================  =======  =============================================
+  release 1.1, 9           1-60     seed 7 (fails), seed 26 (code 7 comes first)
+  release 1.1, 8           1-60     none
+  release 1.0, 9           1-200    none
+  release 1.0, 8           1-200    seeds 48, 73, 136, 151 (codes 3, 4 or 5 first)
+  =======================  =======  =============================================
+
+  All of these runs pass but seed 7. Release 1.0's bench can therefore
+  hit the same case with another seed, though none of these seeds fails.
+  Release 1.1 was not swept past seed 60, and at 7 banks only its seeds 1
+  to 30 were run, without the probe.
 - ``nets_rerouted`` (488) counts every net whose wires changed. The ECO
   script removed the wires of 406, those whose pins changed and the new
   ones; the other 82 are released nets that the detailed router moved
