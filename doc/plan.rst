@@ -1507,8 +1507,7 @@ synthesis mapped for a 1.0 ns clock, mostly RVT. None is limited by a
 wire. The register-to-register misses also launch from gated registers
 that the tree reaches 34 to 49 ps after their ungated capture registers.
 The SRAM read, decode and compare, key broadcast, ports and header bus
-meet as they are. Hold meets at FF in both
-modes.
+meet as they are. Hold meets at FF in both modes.
 
 Closure plan
 ------------
@@ -1590,8 +1589,9 @@ result logic, middle, east end with the update, ring and crossing logic),
 each of the eight bank channels and the ring corner under the east pins.
 Every point of every row lies within 25 um of a cluster, Manhattan. A fix
 then adds at most about 50 um of wire, from the old net to the spare and
-back, which at SS costs a BUFx2 about as much as one more gate level, so
-a path with one stage of slack to spare can take it. The script stops
+back. That is about 9 fF, some 45 ps at SS through an x1 driver and the
+spare, 5% of the period, and each region has clusters of its own, so no
+fix wire crosses a macro. The script stops
 the floorplan stage when any row point is farther, and lists every spare
 with its place in ``spare_cells.txt`` of the reports.
 
