@@ -179,6 +179,15 @@ fast corner`_.
      - 0
      - 0
      - 5,940
+   * - release 2.0, clean checkout (`Speed grade 1.1 GHz`_)
+     - GDS
+     - 39,293
+     - +32.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,940
 
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst

@@ -230,3 +230,43 @@ What failed or went unchecked
   ECO here, and no spare flop was placed.
 - The SRAM figures of power and drop are estimates (typical-only view,
   4.4 mW per macro from the limits).
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 41b897d. We made a clean checkout of it beside the
+project's own, with an empty build folder, and ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` there. It took 97 min 42 s and exited 0. It
+rebuilt release 1.0 and release 1.1 to their released DEFs byte for byte,
+and laid the grade out from synthesis to the same DEF as run 4 (the same
+digest, and the same picture). The sign-off command ran on the three
+configurations in turn::
+
+    SIGNOFF PASS tre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tre_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       4 of 4 items passed, 133 s
+    PASS  slack        36 of 36 items passed, 150 s
+    PASS  ir           2 of 2 items passed, 1488 s
+    PASS  drc          3 of 3 items passed, 1523 s
+    OPEN  bench        13 of 16 items passed, 1238 s
+    OPEN  coverage     1 of 2 items passed, 1248 s
+    OPEN  mutants      0 of 1 items passed, 1457 s
+    OPEN  gatesim      18 of 24 items passed, 1460 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tre_1100 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+          not applicable: antenna, rebuilt, levels, faults, record
+
+The open checks fail on the three bench runs of section Sign-off of run 4,
+as listed in ``tb/pending``, and on nothing else. The grade's figures are
+run 4's: setup +0.032081 ns, hold +0.009349 ns, 131.35 mW, 39,293 placed
+cells, 5,940.3 um^2 of cells, die 31,211 um^2. The project's own checks of
+the three layouts passed in the same run::
+
+    SCAN PASSED                                    (release 1.0, release 1.1, grade)
+    xcheck rtl: passed      xcheck netlist: passed (each layout)
+    check_withdrawn: PASS, no fakeram_256x128 in 2 files (each layout)
+    read_views: 29 checks passed, 0 failed         (release 1.0 and 1.1)
+    read_views: 41 checks passed, 0 failed         (grade, shift models and the abstract against release 1.0's)
+
+``signoff run --release`` was not run on the grade, since its bars allow
+nothing open.
