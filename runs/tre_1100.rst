@@ -7,7 +7,7 @@ Its first lever, synthesis at the grade's period, closed setup in the
 router's timer on the first layout, so the later runs dealt with the
 global route, the hold margin and the spare cells. Every run below ran the
 whole grade flow (``make grade-grt`` or ``make grade-final``, about four
-minutes on 6 to 8 cores), and each layout that reached the final stage was
+minutes on 4 to 8 cores), and each layout that reached the final stage was
 timed by sign-off (``--only slack,electrical``) in its own output folder.
 
 =====================================  ==========  =========  ==========  ========  ===========  ======  ==========
