@@ -1572,22 +1572,39 @@ figure.
 Spare cells
 -----------
 
-The grade carries spare gates for metal-only ECOs: 423 gates in 47
-clusters, about 1.1% of the placed cells. A cluster holds one each of
-INVx2, BUFx2, NAND2x1, NOR2x1, AO21x1, AO22x1, OA21x2, OA22x2 and XOR2x1
-(LVT), with its inputs on a TIEHI and a TIELO cell of its own, so that an
-ECO finds both constants beside its gates. The spares are named
-``spare_REGION_INDEX_FUNCTION``, set dont_touch and fixed after the power
-grid and before global placement, so that placement, repair, the tree and
-fill leave them in place (``flow/spares.tcl``). No spare flop is placed:
-a fixed flop off every clock net would need a tree branch of its own in
-the ECO, and a dont_touch flop stops the tree builder.
+The grade carries spare cells for metal-only ECOs: 423 gates and 48 scan
+flops in 47 clusters, about 1.2% of the placed cells. A cluster holds one
+each of INVx2, BUFx2, NAND2x1, NOR2x1, AO21x1, AO22x1, OA21x2, OA22x2 and
+XOR2x1 (LVT), with its inputs on a TIEHI and a TIELO cell of its own, so
+that an ECO finds both constants beside its gates. The spares are named
+``spare_REGION_INDEX_FUNCTION`` and fixed after the power grid and before
+global placement, so that placement, repair, the tree and fill leave them
+in place (``flow/spares.tcl``). The gates and ties are dont_touch.
+
+Each cluster also holds one spare flop, the design's own scan flop
+(SDFHx1, LVT), whose clock pin is on the ungated root of ``clk`` and whose
+D is on the cluster's TIELO; the ring corner's cluster has a second one on
+``ring_clk`` for the ring node. A flop left off the clock would need a new
+tree branch in an ECO, which a metal-only change cannot build, so the
+spares are sinks of the tree from the start: the tree builder balances
+them with the other registers. They are not dont_touch, because the tree
+builder stops on a dont_touch sink. SE is on ``scan_en``, and scan
+stitching takes each spare into the chain of its domain by location, so
+the chains shift through them and the scan check flushes them with the
+rest. In functional mode a spare's D is 0 and its output reaches only the
+next flop's scan input, so nothing observable changes: sign-off's
+equivalence with the synthesized netlist, the comparison with the RTL,
+the structure check and the crossings check pass with them (runs record,
+Speed grade 1.1 GHz, run 5). An ECO that uses a spare flop moves D from
+the tie to its new logic and takes QN where it is needed, and leaves SI
+on the chain.
 
 The script finds the regions from the rows and the macros: the south and
 north strips of the header bus, the spine (west end with the lookup and
 result logic, middle, east end with the update, ring and crossing logic),
 each of the eight bank channels and the ring corner under the east pins.
-Every point of every row lies within 25 um of a cluster, Manhattan. A fix
+Every point of every row lies within 25 um of a spare of each gate
+function and of a spare flop, Manhattan. A fix
 then adds at most about 50 um of wire, from the old net to the spare and
 back. That is about 9 fF, some 45 ps at SS through an x1 driver and the
 spare, 5% of the period, and each region has clusters of its own, so no
@@ -1608,8 +1625,11 @@ macros (x about 89 and 120 um, banks 1, 2, 5 and 6, where the release
 found the SRAM stacks' pads on M5 to M7), and in two parts of the spine,
 x 50 to 77 um (among the channel-mouth registers of banks 0 and 1 and the
 copy buffer) and x 170 to 185 um (around bank 3's channel mouth). With the release's adjustments no edge is over,
-once the placer's target for its route estimate is 0.75 (0.8 in the
-release), since the grade's route asks about 4% more of M6.
+once the placer's target for its route estimate is 0.72 (0.8 in the
+release). The grade's route asks about 4% more of M6, which 0.75 answered
+before the spare flops; with them in the netlist 0.75 left two horizontal
+edges one track over in the spine, at x 64 and 161 um, among the same
+channel-mouth logic, and 0.72 clears them.
 
 Hold, IR drop and the crossing at 1.1 GHz
 -----------------------------------------

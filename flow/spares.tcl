@@ -20,6 +20,16 @@ set gates {
 set tied_high {nand2}
 set ties {tielo TIELOx1_ASAP7_75t_L tiehi TIEHIx1_ASAP7_75t_L}
 
+# FLOP OF A CLUSTER
+# The scan flop of the design's own flops, on the ungated root of the core clock, with D
+# and SI on the cluster's low tie and SE on scan_en. Scan stitching takes it into the
+# nearest chain, as any other flop of its domain; the flop is not dont_touch, since the
+# tree builder stops on a dont_touch sink. The ring corner's cluster has a second one on
+# ring_clk for the ring node.
+set flop_master_name SDFHx1_ASAP7_75t_L
+set flop_clocks {flop clk}
+set ring_flop_clocks {flop clk ring_flop ring_clk}
+
 if {![info exists ::env(DONT_USE_CELLS)]} { utl::error FLW 1000 "spares: DONT_USE_CELLS is not set" }
 set masters {}
 dict for {function name} [dict merge $gates $ties] {
@@ -30,6 +40,18 @@ dict for {function name} [dict merge $gates $ties] {
     }
     dict set masters $function $master
 }
+# The scan flop is barred from synthesis and repair (SDF*) and taken in by the scan swap,
+# so only its presence is checked.
+set flop_master [[ord::get_db] findMaster $flop_master_name]
+if {$flop_master eq "NULL"} { utl::error FLW 1011 "spares: no master $flop_master_name" }
+foreach {function clock} $ring_flop_clocks {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} { utl::error FLW 1012 "spares: no net on the $clock port" }
+    dict set clock_nets $clock [$port getNet]
+}
+set scan_port [$block findBTerm scan_en]
+if {$scan_port eq "NULL" || [$scan_port getNet] eq "NULL"} { utl::error FLW 1013 "spares: no net on the scan_en port" }
+set scan_enable [$scan_port getNet]
 
 # MACRO ROWS AND BANK CHANNELS
 set banks {}
@@ -243,6 +265,7 @@ proc place_spare {name master rows centre} {
 # so that repair, the tree builder and buffer removal leave them alone.
 set spares {}
 set counts {}
+set flop_count 0
 foreach cluster $clusters {
     lassign $cluster region name centre
     set prefix spare_${name}_[expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
@@ -267,6 +290,19 @@ foreach cluster $clusters {
         }
         lappend placed $inst
         lappend spares [list $inst $function $name]
+    }
+    # SI takes the flop's own QN until the chains are stitched, as in the scan swap. The
+    # flops are connected before the tie nets become dont_touch.
+    foreach {function clock} [expr {$name eq "ring" ? $ring_flop_clocks : $flop_clocks}] {
+        set inst [place_spare ${prefix}_$function $flop_master $rows $centre]
+        set output [odb::dbNet_create $block ${prefix}_${function}_qn]
+        [$inst findITerm CLK] connect [dict get $clock_nets $clock]
+        [$inst findITerm D] connect [dict get $nets low]
+        [$inst findITerm SE] connect $scan_enable
+        [$inst findITerm QN] connect $output
+        [$inst findITerm SI] connect $output
+        lappend spares [list $inst $function $name]
+        incr flop_count
     }
     foreach inst $placed { $inst setDoNotTouch 1 }
     dict for {level net} $nets { $net setDoNotTouch 1 }
@@ -318,7 +354,7 @@ dict for {region rows} $regions {
     foreach row $rows {
         set box [$row getBBox]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        foreach function [dict keys $gates] {
+        foreach function [concat [dict keys $gates] flop] {
             set function_places [expr {[dict exists $places $function] ? [dict get $places $function] : {}}]
             lassign [row_distances [$box xMin] [$box xMax] $y $step $function_places] xs values
             foreach x $xs value $values {
@@ -335,14 +371,16 @@ proc microns {value} {
 }
 
 set report [open $::env(REPORTS_DIR)/spare_cells.txt w]
-puts $report "spare cells: [llength $spares] gates in [llength $clusters] clusters, [dict size $gates] functions,\
+set gate_count [expr {[llength $spares] - $flop_count}]
+puts $report "spare cells: $gate_count gates and $flop_count flops in [llength $clusters] clusters, [dict size $gates] gate functions,\
  maximum distance [microns $most_distance] um"
 puts $report "worst distance: [microns $worst_distance] um (within [microns [expr {$worst_distance + $slack}]] um between samples)\
  to a $worst_function spare from ([microns $worst_x], [microns $worst_y]) in $worst_region"
 puts $report ""
-puts $report [format "%-14s %8s %6s" region clusters gates]
+puts $report [format "%-14s %8s %6s %6s" region clusters gates flops]
 dict for {name number} $counts {
-    puts $report [format "%-14s %8d %6d" $name $number [expr {$number * [dict size $gates]}]]
+    puts $report [format "%-14s %8d %6d %6d" $name $number [expr {$number * [dict size $gates]}] \
+        [expr {$number * [llength [expr {$name eq "ring" ? $ring_flop_clocks : $flop_clocks}]] / 2}]]
 }
 puts $report ""
 puts $report [format "%-32s %-22s %10s %10s %s" instance master x y orientation]
@@ -361,4 +399,4 @@ if {$worst_distance + $slack > $most_distance} {
     utl::error FLW 1009 "spares: ([microns $worst_x], [microns $worst_y]) in $worst_region is [microns $worst_distance] um from the nearest\
  $worst_function spare, over [microns $most_distance] um"
 }
-utl::info FLW 1010 "spares: [llength $spares] gates in [llength $clusters] clusters, worst distance [microns $worst_distance] um"
+utl::info FLW 1010 "spares: $gate_count gates and $flop_count flops in [llength $clusters] clusters, worst distance [microns $worst_distance] um"
