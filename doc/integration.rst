@@ -188,18 +188,17 @@ scan chains (east)         of the chain    40% of the period 40% of the period
 
 The view reader timed 20 ports of every interface on the grade's layout
 at both corners in the functional mode (24 with the scan ports in shift),
-and each model gives the block's figures within 0.63 ps in the functional
-mode and 0.67 ps in shift. The clock tree delay from ``clk`` to
-the registers is 266 to 292 ps at the slow corner and 165 to 183 ps at the
-fast one, and from ``ring_clk`` 72 to 74 ps and 43 to 45 ps (flow clock
-report of the grade's layout), about 40 ps more than in release 1.0 on
-``clk``. The top's tree must allow for it.
+and each model gives the block's figures within 0.66 ps in both modes. The clock tree delay from ``clk`` to
+the registers is 226 to 244 ps at the slow corner and 143 to 160 ps at the
+fast one, and from ``ring_clk`` 63 to 65 ps and 37 to 41 ps (flow clock
+report of the grade's layout), about as in release 1.1 on ``clk`` (221 to
+249 ps and 142 to 165 ps). The top's tree must allow for it.
 
-Power on the testbench's workload is 131.4 mW at the grade's clock, with
+Power on the testbench's workload is 131.6 mW at the grade's clock, with
 each SRAM taken as 4.4 mW, against 119.4 mW for release 1.0. The block's
-own static drop is 0.58% (4.04 mV) with every M9 strap held at the rail.
-That is over the 0.5% that release 1.0 kept for the block, so the grids
-above it have 1.42% per rail. Both figures rest on the SRAM's typical-only
+own static drop is 0.81% (5.67 mV, on VSS; 0.47% on VDD) with every M9
+strap held at the rail. That is over the 0.5% that release 1.0 kept for
+the block, so the grids above it have 1.19% per rail. Both figures rest on the SRAM's typical-only
 view and are estimates.
 
 The layout carries 423 spare gates for metal-only changes, in 47 clusters
@@ -208,8 +207,14 @@ XOR2x1 each, every input on a TIEHI or TIELO cell of its cluster. They are
 named ``spare_REGION_INDEX_FUNCTION`` and lie in the spine, the eight bank
 channels, the header strips and the ring corner, so that every row point
 is within 25 um of a cluster (plan, section Spare cells). They drive
-nothing and appear in the netlist, the DEF and the GDS. There is no spare
-flop.
+nothing and appear in the netlist, the DEF and the GDS. Each cluster also
+holds a spare scan flop (SDFHx1) on the core clock, with D tied low, in a
+scan chain; the ring corner's cluster has a second one on ``ring_clk``.
+These 48 flops are clock sinks of the block's tree and shift in the
+chains. The grade's chains are stitched afresh: 1,068 or 1,069 flops on
+``scan_in[6:0]`` and 77 on ``scan_in[7]`` (release 1.1: 1,053, 1,115 on
+``scan_in[4]``, and 76), so a shift takes 1,069 cycles. The pipe sees no
+other change from the spares.
 
 Not signed off: the locked testbench fails three of its runs at 0.909 ns
 for reasons in its own timing (runs record, Speed grade 1.1 GHz), so the

@@ -22,19 +22,19 @@ tre_1100,bench_lookup_latency_cycles,7
 tre_1100,bench_lookup_latency_spread_cycles,0
 tre_1100,bench_lookups_per_kcycle,2000
 tre_1100,bench_migration_idle_cycles,256
-tre_1100,cell_area_um2,5940.3
+tre_1100,cell_area_um2,5930.12
 tre_1100,core_area_um2,30314.4
 tre_1100,die_area_um2,31210.9
 tre_1100,excepted_endpoints,2776
 tre_1100,exceptions,8
-tre_1100,hold_slack_ns,0.009349
+tre_1100,hold_slack_ns,0.007149
 tre_1100,max_delays_ns,0.909
 tre_1100,period_ns,0.909
-tre_1100,power_mw,131.346
-tre_1100,setup_slack_ns,0.032081
+tre_1100,power_mw,131.564
+tre_1100,setup_slack_ns,0.040885
 tre_1100,synth_cells,29063
-tre_1100,timed_endpoints,33714
-tre_1100,wire_length_um,534347
+tre_1100,timed_endpoints,33810
+tre_1100,wire_length_um,535174
 tre_eco,bench_cycles,7131
 tre_eco,bench_lookup_latency_cycles,7
 tre_eco,bench_lookup_latency_spread_cycles,0

@@ -21,7 +21,10 @@ run                                    stage       cells      setup (ps)  hold F
 2 estimates from the extraction        global      38,442     +25.3       +12.0     2,187        3       
 rules, constraints read again          route
 3 placer's route target 0.75           final       38,471     +26.5       +5.2      2,585        0       +33.2/+4.3
-4 spare cells                          final       39,198     +21.9       +10.4     2,585        0       see below
+4 spare cells                          final       39,198     +21.9       +10.4     2,585        0       +32.1/+9.3
+5 spare flops, route target 0.75       global      38,823     +16.0       +12.0     2,180        2
+                                       route
+5 route target 0.72                    final       38,806     +28.1       +10.0     2,076        0       +40.9/+7.1
 =====================================  ==========  =========  ==========  ========  ===========  ======  ==========
 
 Setup is at SS and hold at FF in the router's timer at the stage reached.
@@ -101,71 +104,139 @@ At the platform's layer adjustments of 0.25 on M4 and M6, this placement's
 global route leaves 96 edges over the derated capacity (65 on M6, 14 on
 M4, 17 on M2), drawn in ``runs/tre_1100_congestion_platform.png``: over
 the pin columns of the central macros and in two parts of the spine. With
-release 1.0's adjustments none is left (``runs/tre_1100_congestion.png``).
+release 1.0's adjustments none is left, in run 4 as in run 5
+(``runs/tre_1100_congestion.png`` draws run 5's).
+
+Run 5: spare flops
+------------------
+
+Each cluster got a spare scan flop (SDFHx1) on the ungated root of
+``clk``, with D on the cluster's TIELO and SE on ``scan_en``, and the ring
+corner's cluster a second one on ``ring_clk`` (plan, section Spare cells):
+48 flops, not dont_touch, since the tree builder stops on a dont_touch
+sink. The scan swap and stitch took them in as any other flop of their
+domain (``scan: 8 chains stitched, lengths 1068 1069 1068 1069 1068 1069
+1069 77``).
+
+At the placer's route target of 0.75 the global route stopped with two
+horizontal edges one track over the derated capacity, in the spine at
+(64.4, 66.1) and (161.3, 65.0) um, with free tracks, among channel-mouth
+logic and away from any spare (the spine's spare flops stand at y 61.0
+and 85.9 um). The first route asked less of M6 than run 4's (171,500
+against 176,000 tracks), so the two edges came from the placement moving,
+not from more demand; the runs record of release 1.0 saw the last edges
+move by a handful with any change. We lowered the route target to 0.72,
+which spreads the spine's cells a little further, and no edge was left
+over. The final layout has 38,806 cells in the router (38,901 placed at
+sign-off), setup +28.1 ps and hold +10.0 ps in the router, 0 routing
+markers, and every one of the 471 spares and 94 ties at the place that
+``spare_cells.txt`` gives.
+
+Before the sign-off run, ``signoff run --only
+equiv,rtl,structure,crossings`` on the global-route DEF of the layout at
+0.75 (a configuration of our own under ``build/``, 2 minutes) passed all
+four with the spare flops in the netlist: equivalence proved 7,546 of
+7,546 registers' next states against the synthesized netlist, and the RTL
+comparison 7,476 of 7,546 by proof with the same 70 points as before on
+random cycles. ``make grade-scan-test`` flushed all eight chains (7,557
+scan flops), and the four-state and withdrawn-macro checks passed.
+
+Sign-off of run 5 (``signoff run signoff/tre_1100.toml -j 8`` in its own
+output folder, 24 minutes)::
+
+    PASS  frozen       4 of 4 items passed, 144 s
+    PASS  slack        36 of 36 items passed, 143 s
+    PASS  equiv        6 of 6 items passed, 160 s
+    PASS  rtl          7 of 7 items passed, 847 s
+    PASS  clocks       16 of 16 items passed, 1349 s
+    PASS  drc          3 of 3 items passed, 1375 s
+    OPEN  bench        13 of 16 items passed, 1165 s
+    OPEN  coverage     1 of 2 items passed, 1214 s
+    OPEN  mutants      0 of 1 items passed, 1280 s
+    OPEN  gatesim      18 of 24 items passed, 1324 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: power_mw=131.56 period_ns=0.909 setup_slack_ns=0.040885 hold_slack_ns=0.007149
+    SIGNOFF OPEN tre_1100 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+          not applicable: antenna, rebuilt, levels, faults
+
+Setup meets by +40.9 ps (func) and +48.0 ps (shift) at SS, and hold by
++7.1 ps at FF in both modes, on ``lookup0_row[0]``; the router's final
+hold figure was 2.9 ps optimistic, within the 5 ps that the plan allows
+(section Hold margin of the grade). 38,901 placed cells, 5,930.1 um^2 of
+cells, power 131.6 mW and a static drop of 0.81% on VSS (5.67 mV) and
+0.47% on VDD, both at a clock leaf buffer at (72.3, 47.5) um. The drop
+rose from run 4's 0.58%; it stays under the 2% limit, and the SRAM
+figures beneath it are estimates. The open checks fail on the same three
+bench runs as run 4's, as listed in ``tb/pending``.
 
 Timing by class before and after
 --------------------------------
 
 ``make grade-profile`` on release 1.1's layout and ``make
-grade-profile-final`` on run 4's, functional mode, setup at SS in the
+grade-profile-final`` on run 5's, functional mode, setup at SS in the
 router's timer (ps; endpoints below 0 in brackets):
 
 =================================  ===============  ===============
-class                              release 1.1      grade, run 4
+class                              release 1.1      grade, run 5
 =================================  ===============  ===============
-lookup inputs (L0)                 +163.5           +176.8
-map read and bank select (L1)      -27.8 (7)        +22.4
-key broadcast (L2)                 +190.9           +317.8
-channel mouth and SRAM pins (L3)   -4.4 (1)         +144.2
-SRAM read (L4)                     +68.5            +103.3
-decode and compare (L5)            +6.5             +109.4
-result merge (L6)                  -25.7 (26)       +109.1
-result outputs                     +77.5            +140.5
-update inputs (U0)                 -13.5 (1)        +30.8
-``update_ready`` output            +78.8            +61.0
-update resolve and window          -18.9 (1)        +36.3
-map and migration control          -47.9 (1,042)    +21.9
-ring crossing                      -53.8 (3)        +58.8
-ring node and outputs              +713.1           +721.4
-header bus                         +79.8            +110.9
-scan outputs                       +165.7           +110.1
-all                                -53.8 (1,081)    +21.9
+lookup inputs (L0)                 +163.5           +110.7
+map read and bank select (L1)      -27.8 (7)        +28.1
+key broadcast (L2)                 +190.9           +317.7
+channel mouth and SRAM pins (L3)   -4.4 (1)         +83.6
+SRAM read (L4)                     +68.5            +73.9
+decode and compare (L5)            +6.5             +57.3
+result merge (L6)                  -25.7 (26)       +37.4
+result outputs                     +77.5            +105.6
+update inputs (U0)                 -13.5 (1)        +58.0
+``update_ready`` output            +78.8            +185.1
+update resolve and window          -18.9 (1)        +68.3
+map and migration control          -47.9 (1,042)    +31.4
+ring crossing                      -53.8 (3)        +74.3
+ring node and outputs              +713.1           +754.1
+header bus                         +79.8            +103.8
+scan outputs                       +165.7           +230.3
+all                                -53.8 (1,081)    +28.1
 =================================  ===============  ===============
 
-In shift mode the grade's worst setup is +25.4 ps (the crossing bound),
-and hold at FF is +8.9 ps in both modes with the grade's constraints read
-afresh.
+The 48 spare flops form a class of their own in run 5 (their D on a tie):
++674.9 ps. In shift mode the grade's worst setup is +37.3 ps (map and
+migration control), and hold at FF is +8.4 ps in both modes with the
+grade's constraints read afresh. Run 4's figures were +21.9 ps in func,
++25.4 ps in shift (the crossing bound) and +8.9 ps of hold.
 
 Vt mix and hold buffers
 -----------------------
 
-``scripts/slvt_share`` on the final DEF::
+``scripts/slvt_share`` on run 5's final DEF::
 
-    cells 39293  LVT 11523  RVT 25859  SLVT 1911  SLVT share 4.9% (limit 25%)
+    cells 38901  LVT 11153  RVT 25988  SLVT 1760  SLVT share 4.5% (limit 25%)
 
-The synthesized netlist holds 6.5% SLVT and the placed one 10.5%. The
+The synthesized netlist holds 6.5% SLVT and the placed one 14.7%. The
 repairs after the tree trade most of it back for RVT, where the paths have
-slack, so the final layout keeps 4.9%, far under the 25% allowed.
+slack, so the final layout keeps 4.5%, far under the 25% allowed (run 4:
+4.9%).
 
-``make grade-hold-report`` counts 2,585 hold buffers (6.6% of the cells,
-183.3 um^2), 2,574 of them HB delay cells:
+``make grade-hold-report`` on run 5 counts 2,076 hold buffers (5.3% of
+the cells, 152.7 um^2), all of them HB delay cells:
 
 =========  ============================  =======  =========  =========  ===========
 interface  cause                         buffers  endpoints  delay per  margin only
                                                              endpoint
 =========  ============================  =======  =========  =========  ===========
-lookup     input port                    198      195        39.3       3
-update     input port                    201      174        31.5       67
-header     input port                    816      513        44.9       1
-ring       input port                    1        1          13.1       1
-scan       input port                    9        6          45.4       0
-internal   SRAM input                    12       12         38.4       7
-internal   register to register          899      896        13.9       870
-internal   scan shift                    449      449        18.3       359
+lookup     input port                    210      199        35.6       7
+update     input port                    175      168        28.7       38
+header     input port                    512      512        42.2       0
+ring       input port                    1        1          12.7       1
+scan       input port                    5        5          28.9       2
+internal   SRAM input                    31       31         43.2       11
+internal   register to register          674      668        13.5       660
+internal   scan shift                    468      465        18.0       378
 =========  ============================  =======  =========  =========  ===========
 
-Release 1.0's closure layout has 2,418. Of the grade's endpoints, 1,308
-meet hold at FF without their buffers and were padded for the 12 ps margin
+Release 1.0's closure layout has 2,418 and run 4 had 2,585, most of the
+difference in the header inputs (816 in run 4) and register-to-register
+paths (899), where the placement moved. Of run 5's endpoints, 1,097 meet
+hold at FF without their buffers and were padded for the 12 ps margin
 alone, most of them register-to-register and scan shift paths.
 
 Sign-off of run 4
@@ -227,40 +298,48 @@ What failed or went unchecked
 - Run 1's routed copy passed the flow's overflow gate by hand and is not
   a layout of the grade. Its sign-off clock check was stopped unfinished.
 - The spares are not stitched into any function and were not used in an
-  ECO here, and no spare flop was placed.
+  ECO here. No metal-only ECO through a spare gate or flop was tried, so
+  the reach of 25 um and the 45 ps that the plan gives a fix are
+  estimates.
+- The two edges of run 5 at the route target of 0.75 show again that the
+  last edges over the derated capacity move with any change of the
+  netlist; the zero of run 5 rests on the target of 0.72.
 - The SRAM figures of power and drop are estimates (typical-only view,
   4.4 mW per macro from the limits).
 
 Release 2.0
 -----------
 
-Release 2.0 is commit 41b897d. We made a clean checkout of it beside the
-project's own, with an empty build folder, and ran ``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` there. It took 97 min 42 s and exited 0. It
-rebuilt release 1.0 and release 1.1 to their released DEFs byte for byte,
-and laid the grade out from synthesis to the same DEF as run 4 (the same
-digest, and the same picture). The sign-off command ran on the three
-configurations in turn::
+Release 2.0 is commit 347cd5a, run 5's flow. We made a clean checkout of
+it beside the project's own, with an empty build folder, and ran ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record`` there. It took 79 min 49 s and
+exited 0. It rebuilt release 1.0 and release 1.1 to their released DEFs
+byte for byte, and laid the grade out from synthesis to the same DEF as
+run 5 (the same digest, and the same picture). The sign-off command ran on
+the three configurations in turn::
 
     SIGNOFF PASS tre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tre_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    PASS  frozen       4 of 4 items passed, 133 s
-    PASS  slack        36 of 36 items passed, 150 s
-    PASS  ir           2 of 2 items passed, 1488 s
-    PASS  drc          3 of 3 items passed, 1523 s
-    OPEN  bench        13 of 16 items passed, 1238 s
-    OPEN  coverage     1 of 2 items passed, 1248 s
-    OPEN  mutants      0 of 1 items passed, 1457 s
-    OPEN  gatesim      18 of 24 items passed, 1460 s
+    PASS  frozen       4 of 4 items passed, 98 s
+    PASS  slack        36 of 36 items passed, 130 s
+    PASS  equiv        6 of 6 items passed, 126 s
+    PASS  rtl          7 of 7 items passed, 706 s
+    PASS  ir           2 of 2 items passed, 1234 s
+    PASS  drc          3 of 3 items passed, 1176 s
+    OPEN  bench        13 of 16 items passed, 927 s
+    OPEN  coverage     1 of 2 items passed, 795 s
+    OPEN  mutants      0 of 1 items passed, 1273 s
+    OPEN  gatesim      18 of 24 items passed, 1193 s
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN tre_1100 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
           not applicable: antenna, rebuilt, levels, faults, record
 
 The open checks fail on the three bench runs of section Sign-off of run 4,
 as listed in ``tb/pending``, and on nothing else. The grade's figures are
-run 4's: setup +0.032081 ns, hold +0.009349 ns, 131.35 mW, 39,293 placed
-cells, 5,940.3 um^2 of cells, die 31,211 um^2. The project's own checks of
-the three layouts passed in the same run::
+run 5's: setup +0.040885 ns (func) and +0.047983 ns (shift), hold
++0.007149 ns, 131.56 mW, drop 0.81%, 38,901 placed cells, 5,930.1 um^2 of
+cells, die 31,211 um^2. The project's own checks of the three layouts
+passed in the same run::
 
     SCAN PASSED                                    (release 1.0, release 1.1, grade)
     xcheck rtl: passed      xcheck netlist: passed (each layout)
@@ -268,5 +347,8 @@ the three layouts passed in the same run::
     read_views: 29 checks passed, 0 failed         (release 1.0 and 1.1)
     read_views: 41 checks passed, 0 failed         (grade, shift models and the abstract against release 1.0's)
 
-``signoff run --release`` was not run on the grade, since its bars allow
-nothing open.
+An earlier release run on commit 41b897d (run 4's flow, 97 min 42 s)
+ended the same way, with run 4's figures (setup +0.032081 ns, hold
++0.009349 ns, 131.35 mW, 39,293 placed cells); run 5 replaced that
+layout because it adds the spare flops. ``signoff run --release`` was not
+run on the grade, since its bars allow nothing open.
