@@ -638,7 +638,7 @@ GRADE_SETTINGS  = FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) FLOW_CONF
                   CONGESTION_PICTURE=runs/tre_1100_congestion.png VIEW_MODES="func shift" VIEW_REFERENCE_LEF=build/views/tre.lef \
                   FLOORPLAN_HOOKS="flow/tre_1100_grid.tcl flow/spares.tcl"
 GRADE_TARGETS  := synth floorplan sram-supply place cts grt route final gds drop ci-place equiv equiv-final \
-                  views views-read scan-test xcheck withdrawn-final hold-report picture congestion-picture
+                  views views-read scan-test xcheck withdrawn-final hold-report picture congestion-picture spare-trial
 
 .PHONY: grade-src $(addprefix grade-,$(GRADE_TARGETS))
 grade-src: $(GRADE_DESIGN)
@@ -679,6 +679,35 @@ define timing_profile
 	    $(run_pnr) flow/timing_profile.tcl > $(PROFILE_OUT)/$(1)_$(5).log 2>&1 || { tail -20 $(PROFILE_OUT)/$(1)_$(5).log; exit 1; }
 	@sed -n '/^By class/,$$p' $(PROFILE_OUT)/$(1)_$(5).txt | tail -1
 endef
+
+# SPARE CELL TRIAL
+# flow/spare_trial.tcl on a copy of the final database, in a flow folder of its own: one
+# net taken through a spare buffer by wires alone, then the stock final and GDS steps.
+# signoff/tre_1100_spare_trial.toml judges the result against the grade's layout
+# (make grade-spare-trial).
+SPARE_TRIAL_FLOW    = $(FLOW_BUILD)/spare_trial
+SPARE_TRIAL_RESULTS = $(SPARE_TRIAL_FLOW)/results
+
+.PHONY: spare-trial
+spare-trial: $(STAMPS)/spare_trial.done
+$(STAMPS)/spare_trial.sum: $(STAMPS)/final.done FORCE
+	$(call digest,spare_trial,$(BASE)/6_final.odb $(BASE)/6_final.sdc flow/spare_trial.tcl flow/grt_prepare.tcl \
+	    $(CONFIG_FILES) flow/final_prepare.tcl flow/final_report.tcl flow/clock_report.tcl flow/stage_report.tcl \
+	    flow/write_def.tcl tools/tools.mk)
+
+$(STAMPS)/spare_trial.done: $(STAMPS)/spare_trial.sum
+	rm -rf $(SPARE_TRIAL_FLOW)
+	mkdir -p $(SPARE_TRIAL_RESULTS)
+	cp $(BASE)/6_final.odb $(SPARE_TRIAL_RESULTS)/5_0_trial_start.odb
+	cp $(BASE)/6_final.sdc $(SPARE_TRIAL_RESULTS)/5_0_trial_start.sdc
+	$(call run_orfs,spare_trial,$(SPARE_TRIAL_FLOW)) run RUN_SCRIPT=$(ROOT)/flow/spare_trial.tcl RUN_LOG_NAME_STEM=5_spare_trial \
+	    > $(SPARE_TRIAL_FLOW)/trial.log 2>&1 || { tail -30 $(SPARE_TRIAL_FLOW)/trial.log; exit 1; }
+	$(call run_orfs,spare_trial,$(SPARE_TRIAL_FLOW)) do-finish > $(SPARE_TRIAL_FLOW)/finish.log 2>&1 \
+	    || { tail -30 $(SPARE_TRIAL_FLOW)/finish.log; exit 1; }
+	$(call run_orfs,spare_trial,$(SPARE_TRIAL_FLOW)) do-gds > $(SPARE_TRIAL_FLOW)/gds.log 2>&1 \
+	    || { tail -30 $(SPARE_TRIAL_FLOW)/gds.log; exit 1; }
+	@cat $(SPARE_TRIAL_FLOW)/reports/spare_trial.txt $(SPARE_TRIAL_FLOW)/reports/6_final_summary.txt
+	@touch $@
 
 # SPARE CELLS
 # flow/spares.tcl on the grade's floorplan before its grid, once as the flow runs it and

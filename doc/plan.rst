@@ -1597,7 +1597,10 @@ equivalence with the synthesized netlist, the comparison with the RTL,
 the structure check and the crossings check pass with them (runs record,
 Speed grade 1.1 GHz, run 5). An ECO that uses a spare flop moves D from
 the tie to its new logic and takes QN where it is needed, and leaves SI
-on the chain.
+on the chain. A trial on a copy of the grade's layout takes one ring node
+net through a spare buffer by wires alone, and sign-off's frozen check
+with base layers kept judges it (``make grade-spare-trial``; runs record,
+Speed grade 1.1 GHz, section Spare cell trial).
 
 The script finds the regions from the rows and the macros: the south and
 north strips of the header bus, the spine (west end with the lookup and

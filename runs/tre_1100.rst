@@ -169,6 +169,39 @@ rose from run 4's 0.58%; it stays under the 2% limit, and the SRAM
 figures beneath it are estimates. The open checks fail on the same three
 bench runs as run 4's, as listed in ``tb/pending``.
 
+Spare cell trial
+----------------
+
+To show that a spare serves a metal-only change, ``make
+grade-spare-trial`` takes a copy of run 5's final database, with its
+fill, and runs ``flow/spare_trial.tcl``: it picks the net of one load into
+a ring node register's D nearest the ring corner's cluster, and takes it
+through that cluster's spare buffer. The buffer's input leaves its tie,
+the register's D moves to the buffer's output, and only the wires of the
+three nets concerned are removed and routed again, with no cell added,
+moved or resized and no fill taken out. The stock final and GDS steps
+then run in the trial's own flow folder (``build/tre_1100/flow/spare_trial``).
+The script's report::
+
+    net _15221_: _36703_/Y to u_ring_node.ring_out_data_q\[4\]$_SDFF_PP0_/D, 4.6 um from spare_ring_0_buf by both ends
+    route: _15221_, spare_trial__15221_ and spare_ring_0_low routed again, 0 routing markers
+
+``signoff run signoff/tre_1100_spare_trial.toml --only
+frozen,equiv,rtl,structure,placement,routing,slack,electrical,clocks,lvs,drc``
+compared the result with run 5's final DEF, keeping ports, pins, pin
+order, outline and base layers (the same cells in the same places, fill
+too). All eleven checks passed (22 minutes on 8 cores), with
+``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 3; equivalence with the grade's
+synthesized netlist held, and setup (+40.9 ps) and hold (+7.1 ps) were run
+5's, since the ring node runs at 10 ns. The sign-off DRC deck ran on 63 of
+the die's 315 windows, and none of them held the buffer at (205.1, 88.6)
+um. Three more ``--only drc`` runs with ``--seed`` 1, 2 and 3 passed, and
+each drew a window that holds the buffer and its wires (by a scan of the
+window GDS files), so the deck judged the change there.
+The trial is one buffer on a slow net; it does not show a change through
+a spare flop, or what a fix on a 0.909 ns path costs.
+
 Timing by class before and after
 --------------------------------
 
@@ -297,10 +330,11 @@ What failed or went unchecked
   plan were not tried.
 - Run 1's routed copy passed the flow's overflow gate by hand and is not
   a layout of the grade. Its sign-off clock check was stopped unfinished.
-- The spares are not stitched into any function and were not used in an
-  ECO here. No metal-only ECO through a spare gate or flop was tried, so
-  the reach of 25 um and the 45 ps that the plan gives a fix are
-  estimates.
+- The spares are not stitched into any function. The one metal-only
+  trial (section Spare cell trial) took a ring node net through a spare
+  buffer; no change through a spare flop and no fix on a core path was
+  tried, so the reach of 25 um and the 45 ps that the plan gives a fix
+  are estimates.
 - The two edges of run 5 at the route target of 0.75 show again that the
   last edges over the derated capacity move with any change of the
   netlist; the zero of run 5 rests on the target of 0.72.
