@@ -597,6 +597,18 @@ eco-banks-test: $(ECO_DESIGN)
 	    $(ECO_BANKS_RUN) 9 || status=1; \
 	exit $$status
 
+# SEED SWEEP
+# Random seeds 1 to 30 at bank counts 7, 8 and 9 on both releases' benches at 1.0 and
+# 0.909 ns, and every sign-off run at 0.953 ns, a core period with no whole ratio to any
+# ring period. Outside CI and sign-off. Six single-threaded jobs run side by side.
+.PHONY: bench-sweep
+bench-sweep: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory SIM_THREADS=1 bench-sweep-jobs
+
+.PHONY: bench-sweep-jobs
+bench-sweep-jobs:
+	BANKS_SIMULATE='$(SIM_FOUR_STATE)' SWEEP_ECO_SOURCE=$(ECO_SRC) SWEEP_JOBS=6 tests/banks/sweep.sh
+
 # HOLD BUFFERS
 # Hold buffers of the final layout by interface and cause, timed at both corners with the
 # layout's own constraints and parasitics. Like the scan and four-state checks it reads the

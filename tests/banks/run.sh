@@ -14,11 +14,16 @@ RUNS=(
   "+test=handover"
   "+test=random +seed=1"
 )
+PERIOD_NS=${BANKS_PERIOD_NS:-1}
 
-# BANKS_MORE_RUNS adds runs, separated by semicolons. BANKS_REQUIRE holds RUN:PATTERN
-# pairs, also separated by semicolons: the log of the run named (test=random,seed=5, say)
-# must have a line that matches the pattern, an extended regular expression.
-# BANKS_MORE_FILES adds sources to the bench, such as a probe bound into the design.
+# BANKS_RUNS replaces the runs above and BANKS_MORE_RUNS adds runs, both separated by
+# semicolons. BANKS_PERIOD_NS sets the core period. BANKS_REQUIRE holds RUN:PATTERN pairs,
+# also separated by semicolons: the log of the run named (test=random,seed=5, say) must
+# have a line that matches the pattern, an extended regular expression. BANKS_MORE_FILES
+# adds sources to the bench, such as a probe bound into the design.
+if [ -n "${BANKS_RUNS:-}" ]; then
+  IFS=';' read -r -a RUNS <<< "$BANKS_RUNS"
+fi
 IFS=';' read -r -a more_runs <<< "${BANKS_MORE_RUNS:-}"
 RUNS+=("${more_runs[@]}")
 IFS=';' read -r -a requirements <<< "${BANKS_REQUIRE:-}"
@@ -79,7 +84,7 @@ for count in "${COUNTS[@]}"; do
     continue
   fi
 
-  echo "banks $count: package BANKS = $package_banks"
+  echo "banks $count: package BANKS = $package_banks, clk $PERIOD_NS ns"
   simulate=$(echo "$SIMULATE" | sed "s|{files}|$build/files.f|; s|{top}|tre_tb|")
 
   # RUNS
@@ -88,7 +93,7 @@ for count in "${COUNTS[@]}"; do
     log="$build/${name//[=,]/_}.log"
     start=$SECONDS
     # shellcheck disable=SC2086
-    timeout 300 $simulate +define+BENCH_BANKS="$count" $run +period_ns=1 > "$log" 2>&1
+    timeout 300 $simulate +define+BENCH_BANKS="$count" $run +period_ns="$PERIOD_NS" > "$log" 2>&1
     status=$?
     last=$(grep -E '^(BENCH|tre_tb|FIGURE|ERROR)' "$log" | tail -1)
     missing=""

@@ -39,7 +39,7 @@ check_case() {
 log=$work/mismatch.log
 BANKS_OUT=$work PACKAGE_BANKS=8 tests/banks/run.sh 7 > "$log" 2>&1
 check_case mismatch "$log" $? 1 \
-    "^banks 7: package BANKS = 8\$" "register 27 reads 0008, expected 0007" "^banks: 0 passed, 3 failed\$" \
+    "^banks 7: package BANKS = 8, clk 1 ns\$" "register 27 reads 0008, expected 0007" "^banks: 0 passed, 3 failed\$" \
     "^banks 7  test=migrate_cmds +FAIL" "^banks 7  test=handover +FAIL" "^banks 7  test=random,seed=1 +FAIL"
 
 # RELEASE 1.1, PACKAGE AND BENCH APART
@@ -49,8 +49,8 @@ check_case mismatch "$log" $? 1 \
 log=$work/eco_mismatch.log
 PACKAGE_BANKS=8 make --no-print-directory eco-banks-test ECO_BANKS=$work/eco_mismatch > "$log" 2>&1
 check_case eco_mismatch "$log" $? 2 \
-    "^banks 7: package BANKS = 8\$" "register 27 reads 0008, expected 0007" "^banks: 0 passed, 3 failed\$" \
-    "^banks 9: package BANKS = 8\$" "register 27 reads 0008, expected 0009" "^banks: 1 passed, 4 failed\$" \
+    "^banks 7: package BANKS = 8, clk 1 ns\$" "register 27 reads 0008, expected 0007" "^banks: 0 passed, 3 failed\$" \
+    "^banks 9: package BANKS = 8, clk 1 ns\$" "register 27 reads 0008, expected 0009" "^banks: 1 passed, 4 failed\$" \
     "^banks 9  test=random,seed=5 +FAIL"
 
 # RELEASE 1.1, A SEED THAT NEVER READS BANK 8
