@@ -609,7 +609,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
 diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
 --- a/tb/tre_tb.sv
 +++ b/tb/tre_tb.sv
-@@ -493,6 +493,7 @@
+@@ -500,6 +500,7 @@
          fail($sformatf("table %0d: the lookup of cycle %0d used the old version after the lookup of cycle %0d used the new one (plan, section Migration engine: a flip applies at one edge)",
                         table_id, old_version_until[table_id], new_version_from[table_id]));
        end
@@ -617,17 +617,18 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
      end
    endtask
  
-@@ -673,7 +674,9 @@
+@@ -684,8 +685,10 @@
      logic [15:0]   high;
      logic [15:0]   high_mask;
      bit            requested;
 +    int            reads_before;
+     bit            fetched;
      value = '0;
 +    reads_before = model.reads_done;
-     for (int attempt = 0; attempt < 200; attempt++) begin
+     fetched = 1'b0;
+     for (int attempt = 0; attempt < 200 && !fetched; attempt++) begin
        requested = 0;
-       for (int request = 0; request < 200 && !requested; request++) begin
-@@ -693,7 +696,9 @@
+@@ -706,7 +709,9 @@
          if (result.complete && result.head[15] && result.status == STATUS_DONE) begin
            value = result.body;
            high = model.read_register(address, high_mask);
@@ -637,8 +638,8 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
 +          end else if (check) begin
              check_register(address, value, low, low_mask, high, high_mask);
            end
-           return;
-@@ -723,6 +728,34 @@
+           fetched = 1'b1;
+@@ -738,6 +743,34 @@
      end
    endfunction
  
@@ -664,7 +665,7 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
 +    if (model.read_low != 0 || model.read_high != 0) begin
 +      expected = {expected, $sformatf(" (-%0d/+%0d)", model.read_low, model.read_high)};
 +    end
-+    if (!ok) begin
++    if (fails(!ok)) begin
 +      fail($sformatf("register %h read in cycle %0d reads %h, expected %s (interface note, section Register map)",
 +                     address, model.last_read_cycle, value, expected));
 +    end
@@ -673,15 +674,15 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
    // CORE HELPERS
    task automatic cycles(int n);
      repeat (n) @(core_step_done);
-@@ -1013,6 +1046,8 @@
+@@ -1030,6 +1063,8 @@
               model.copy_reads, model.copy_writes, model.copy_cancels, model.flips, dual_resolved, model.clears_started, model.updates_dropped, model.released_entries);
      $display("tre_tb: ring node answered %0d requests: %0d busy, %0d not ready, %0d error; %0d data flits dropped",
               ring_model.responses, ring_model.busy_answers, ring_model.not_ready_answers, ring_model.error_answers, ring_model.dropped_data);
 +    $display("tre_tb: %0d reads of counters and ERR_LOG checked against the cycle that executed them, %0d of ERR_LOG with an error logged, %0d accesses within a picosecond of a clock edge, %0d lookup errors with two outcomes across a flip",
 +             exact_reads, err_log_reads_valid, model.uncertain_accesses, model.err_splits);
-     if (errors == 0 && model.known && checks > 0) begin
+     $display("tre_tb: %0d checks executed", checks_executed);
+     if (errors == 0 && model.known && outputs_checked > 0) begin
        $display("BENCH PASS");
-     end else if (errors == 0) begin
 diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 --- a/tb/tre_tb_tests.svh
 +++ b/tb/tre_tb_tests.svh
@@ -715,7 +716,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
          7: begin
            if (seed % 2 == 0 && chance(30)) begin
              core_reset(random_range(32, 60));
-@@ -1814,11 +1821,350 @@
+@@ -1814,11 +1821,355 @@
      end
      quiet();
      check_counters();
@@ -759,7 +760,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +    int last;
 +    last = 0;
 +    foreach (plan[i]) begin
-+      if (plan[i].cycle <= core_cycle) begin
++      if (fails(plan[i].cycle <= core_cycle)) begin
 +        fail($sformatf("bench: lookup planned for cycle %0d, already in cycle %0d", plan[i].cycle, core_cycle));
 +      end
 +      if (plan[i].cycle > last) begin
@@ -786,7 +787,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +      ring_cycles(1);
 +    end
 +    ring_cycles(1);
-+    if (ring_tx.size() != 0) begin
++    if (fails(ring_tx.size() != 0)) begin
 +      fail("bench: ring frames still queued before a timed access");
 +    end
 +    cycle = int'($ceil(($realtime + 2.5 * ring_period_ns + 2.0 * period_ns) / period_ns - 0.5));
@@ -805,7 +806,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +
 +  task automatic finish_timed(bit write, int cycle);
 +    wait (timed_done);
-+    if ((write ? model.last_access_cycle : model.last_read_cycle) != cycle) begin
++    if (fails((write ? model.last_access_cycle : model.last_read_cycle) != cycle)) begin
 +      fail($sformatf("bench: timed access executed in cycle %0d, planned for cycle %0d",
 +                     write ? model.last_access_cycle : model.last_read_cycle, cycle));
 +    end
@@ -820,16 +821,21 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +  // Fetches until the buffered read is there, for a read whose request was already taken
 +  task automatic fetch_read(output logic [15:0] value);
 +    frame_result_t result;
++    bit            fetched;
 +    value = 'x;
-+    for (int attempt = 0; attempt < 200; attempt++) begin
++    fetched = 1'b0;
++    for (int attempt = 0; attempt < 200 && !fetched; attempt++) begin
 +      ring_frame(ring_header(OP_FETCH, 0, 6'h00), 16'(random32()), result);
-+      if (result.complete && result.head[15] && result.status == STATUS_DONE) begin
++      fetched = result.complete && result.head[15] && result.status == STATUS_DONE;
++      if (fetched) begin
 +        value = result.body;
-+        return;
++      end else begin
++        ring_cycles(1);
 +      end
-+      ring_cycles(1);
 +    end
-+    fail("fetch of a read taken during a core reset did not complete");
++    if (fails(!fetched)) begin
++      fail("fetch of a read taken during a core reset did not complete");
++    end
 +  endtask
 +
 +  task automatic test_err_log();
@@ -918,7 +924,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +    plan_lookup(when - 6, 1, 0, bank_row(0));
 +    present_plan();
 +    finish_timed(0, when);
-+    if (timed_value !== err_entry(0, 5, bank_row(5))) begin
++    if (fails(timed_value !== err_entry(0, 5, bank_row(5)))) begin
 +      fail($sformatf("ERR_LOG read in cycle r reads %h, expected %h with the error of the lookup of r-7 only (interface note, section Error location register)",
 +                     timed_value, err_entry(0, 5, bank_row(5))));
 +    end
@@ -929,7 +935,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +    plan_lookup(when - 7, 0, 0, bank_row(2));
 +    present_plan();
 +    finish_timed(0, when);
-+    if (timed_value !== 16'd1) begin
++    if (fails(timed_value !== 16'd1)) begin
 +      fail($sformatf("CNT_UNCORRECTABLE read in cycle r reads %0d, expected 1, the error of the lookup of r-8 only (interface note, section Register map)", timed_value));
 +    end
 +    expect_register(REG_CNT_UNCORRECTABLE, 16'd2, "uncorrectable counter after the lookup of r-7");
@@ -980,7 +986,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +    lookup_percent = 50;
 +    frozen_table[0] = 1;
 +    start_migration(1, 2, 7, code);
-+    if (code != CODE_DONE) begin
++    if (fails(code != CODE_DONE)) begin
 +      fail($sformatf("MIGRATE of table 1 way 2 to bank 7: result code %0d", code));
 +    end
 +    finish_migration(ROWS);
@@ -1032,7 +1038,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +    ring_read(REG_ERR_LOG, value);
 +    ring_read(REG_CNT_UNCORRECTABLE, value);
 +    cycles(50);
-+    if (model.err_log_value() < 32'h8000) begin
++    if (fails(model.err_log_value() < 32'h8000)) begin
 +      fail("bench: no error logged in traffic before the core reset");
 +    end
 +    @(core_step_done);
@@ -1043,7 +1049,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +    ring_push(1'b1, ring_header(OP_READ, 0, REG_ERR_LOG), head_tag);
 +    ring_push(1'b0, 16'h0000, data_tag);
 +    ring_collect(head_tag, result);
-+    if (!(result.complete && result.status == STATUS_DONE)) begin
++    if (fails(!(result.complete && result.status == STATUS_DONE))) begin
 +      fail("a read request to an idle node while the core is in reset was not taken (interface note, section Register crossing)");
 +    end
 +    cycles(40);
@@ -1053,13 +1059,13 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +    #(period_ns * 0.8);
 +    rst_n = 1'b1;
 +    fetch_read(value);
-+    if (value !== 16'h0000) begin
++    if (fails(value !== 16'h0000)) begin
 +      fail($sformatf("ERR_LOG read in cycle 1 after a core reset reads %h, expected 0000 (interface note, section First cycle after each reset)", value));
 +    end
-+    if (model.read_address == REG_ERR_LOG && model.last_read_cycle > model.reset_end_cycle) begin
-+      check_exact_read(REG_ERR_LOG, value);
-+    end else begin
++    if (fails(model.read_address != REG_ERR_LOG || model.last_read_cycle <= model.reset_end_cycle)) begin
 +      fail("bench: the model did not execute the read pending across the core reset");
++    end else begin
++      check_exact_read(REG_ERR_LOG, value);
 +    end
 +    expect_register(REG_ERR_LOG, 16'h0000, "ERR_LOG after a core reset");
 +    expect_register(REG_CNT_UNCORRECTABLE, 16'h0000, "uncorrectable counter after a core reset");
@@ -1067,11 +1073,11 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
  
    task automatic run_test();
      case (test_name)
-@@ -1832,6 +2178,7 @@
+@@ -1832,6 +2183,7 @@
        "handover":     test_handover();
        "update_load":  test_update_load();
        "random":       test_random();
 +      "err_log":      test_err_log();
-       default:        fail($sformatf("unknown test %s", test_name));
-     endcase
-   endtask
+       default: begin
+         void'(fails(1'b1));
+         fail($sformatf("unknown test %s", test_name));

@@ -122,7 +122,14 @@ module tre_tb;
   // ERRORS
   int    errors = 0;
   string first_error = "";
-  int    checks = 0;
+  int    outputs_checked = 0;      // core cycles whose outputs were compared
+  int    checks_executed = 0;
+
+  // Every check passes its failing condition through here, so that it is counted
+  function automatic bit fails(bit condition);
+    checks_executed++;
+    return condition;
+  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -432,13 +439,13 @@ module tre_tb;
     int      latency;
     want = model.exp_result_valid[port];
     e = model.exp_result[port];
-    if (valid !== want) begin
+    if (fails(valid !== want)) begin
       fail($sformatf("result%0d_valid %b, expected %b (interface note, section Lookup and result: one result per lookup, seven cycles after it)",
                      port, valid, want));
       return;
     end
     if (valid !== 1'b1) begin
-      if (hit !== 1'b0 || action !== 24'h0) begin
+      if (fails(hit !== 1'b0 || action !== 24'h0)) begin
         fail($sformatf("result%0d hit %b action %h while valid is 0, expected 0 (interface note, section Ports)", port, hit, action));
       end
       return;
@@ -454,7 +461,7 @@ module tre_tb;
     end
     primary = (hit === e.hit) && (action === e.action);
     alternative = e.dual && (hit === e.alt_hit) && (action === e.alt_action);
-    if (!primary && !alternative) begin
+    if (fails(!primary && !alternative)) begin
       fail($sformatf("result%0d of the lookup of table %0d row %0d key %h presented in cycle %0d: hit %b action %h, expected hit %b action %h%s (interface note, section Lookup and result)",
                      port, e.table_id, e.row, e.key, e.presented, hit, action, e.hit, e.action,
                      e.dual ? $sformatf(" or, after the flip, hit %b action %h", e.alt_hit, e.alt_action) : ""));
@@ -489,7 +496,7 @@ module tre_tb;
       end else if (e.presented > old_version_until[table_id]) begin
         old_version_until[table_id] = e.presented;
       end
-      if (old_version_until[table_id] > new_version_from[table_id]) begin
+      if (fails(old_version_until[table_id] > new_version_from[table_id])) begin
         fail($sformatf("table %0d: the lookup of cycle %0d used the old version after the lookup of cycle %0d used the new one (plan, section Migration engine: a flip applies at one edge)",
                        table_id, old_version_until[table_id], new_version_from[table_id]));
       end
@@ -500,18 +507,18 @@ module tre_tb;
     if (!model.known) begin
       return;
     end
-    checks++;
-    if ($isunknown({result0_valid, result1_valid, update_ready, header_out_valid})) begin
+    outputs_checked++;
+    if (fails($isunknown({result0_valid, result1_valid, update_ready, header_out_valid}))) begin
       fail($sformatf("control output unknown after reset: result valids %b%b update_ready %b header_out_valid %b",
                      result0_valid, result1_valid, update_ready, header_out_valid));
     end
     check_result(0, result0_valid, result0_hit, result0_action);
     check_result(1, result1_valid, result1_hit, result1_action);
-    if (update_ready !== model.exp_ready) begin
+    if (fails(update_ready !== model.exp_ready)) begin
       fail($sformatf("update_ready %b, expected %b (plan, section Update path: two-entry skid buffer with a registered ready; interface note, section Resets)",
                      update_ready, model.exp_ready));
     end
-    if (header_out_valid !== model.exp_header_valid) begin
+    if (fails(header_out_valid !== model.exp_header_valid)) begin
       fail($sformatf("header_out_valid %b, expected %b (interface note, section Header bus)", header_out_valid, model.exp_header_valid));
     end
     if (!model.header_data_known) begin
@@ -520,7 +527,7 @@ module tre_tb;
       model.exp_header_data_a = header_out_data;
       model.exp_header_data_b = header_out_data;
       model.header_data_known = 1'b1;
-    end else if (header_out_data !== model.exp_header_data_a && header_out_data !== model.exp_header_data_b) begin
+    end else if (fails(header_out_data !== model.exp_header_data_a && header_out_data !== model.exp_header_data_b)) begin
       fail($sformatf("header_out_data %h..., expected %h... (interface note, section Header bus: two cycles, data held while valid is 0)",
                      header_out_data[511:448], model.exp_header_data_a[511:448]));
     end else if (header_out_data !== model.exp_header_data_a) begin
@@ -551,10 +558,10 @@ module tre_tb;
     ring_cycle = ring_cycle + 1;
     if (ring_model != null) begin
       message = ring_model.step(ring_previous, ring_rst_n, ring_out_valid, ring_out_start, ring_out_data);
-      if (message != "") begin
+      if (fails(message != "")) begin
         fail($sformatf("ring cycle %0d: %s (interface note, section Register ring)", ring_cycle, message));
       end
-      if (ring_model.known && $isunknown({ring_out_valid, ring_out_start})) begin
+      if (ring_model.known && fails($isunknown({ring_out_valid, ring_out_start}))) begin
         fail($sformatf("ring control output unknown after reset: valid %b start %b", ring_out_valid, ring_out_start));
       end
       if (ring_previous.valid && ring_previous.tag >= 0) begin
@@ -564,7 +571,7 @@ module tre_tb;
       if (ring_model.access_started) begin
         accesses_started++;
       end
-      if (ring_model.access_started != access_predicted) begin
+      if (fails(ring_model.access_started != access_predicted)) begin
         fail($sformatf("ring cycle %0d: the bench predicted %s access and the ring model saw %s",
                        ring_cycle, access_predicted ? "an" : "no", ring_model.access_started ? "one" : "none"));
       end
@@ -654,14 +661,18 @@ module tre_tb;
 
   task automatic ring_write(logic [5:0] address, logic [15:0] data);
     frame_result_t result;
-    for (int attempt = 0; attempt < 200; attempt++) begin
+    bit            taken;
+    taken = 1'b0;
+    for (int attempt = 0; attempt < 200 && !taken; attempt++) begin
       ring_frame(ring_header(OP_WRITE, 0, address), data, result);
-      if (result.complete && result.head[15] && result.status == STATUS_DONE) begin
-        return;
+      taken = result.complete && result.head[15] && result.status == STATUS_DONE;
+      if (!taken) begin
+        ring_cycles(1);
       end
-      ring_cycles(1);
     end
-    fail($sformatf("ring write to %h not taken after 200 attempts", address));
+    if (fails(!taken)) begin
+      fail($sformatf("ring write to %h not taken after 200 attempts", address));
+    end
   endtask
 
   // A read is a read request and then fetches. The value is checked against the model at
@@ -673,8 +684,10 @@ module tre_tb;
     logic [15:0]   high;
     logic [15:0]   high_mask;
     bit            requested;
+    bit            fetched;
     value = '0;
-    for (int attempt = 0; attempt < 200; attempt++) begin
+    fetched = 1'b0;
+    for (int attempt = 0; attempt < 200 && !fetched; attempt++) begin
       requested = 0;
       for (int request = 0; request < 200 && !requested; request++) begin
         low = model.read_register(address, low_mask);
@@ -688,7 +701,7 @@ module tre_tb;
       if (!requested) begin
         break;
       end
-      for (int fetch = 0; fetch < 200; fetch++) begin
+      for (int fetch = 0; fetch < 200 && !fetched; fetch++) begin
         ring_frame(ring_header(OP_FETCH, 0, 6'h00), 16'(random32()), result);
         if (result.complete && result.head[15] && result.status == STATUS_DONE) begin
           value = result.body;
@@ -696,15 +709,17 @@ module tre_tb;
           if (check) begin
             check_register(address, value, low, low_mask, high, high_mask);
           end
-          return;
-        end
-        if (result.complete && result.status == STATUS_ERROR) begin
+          fetched = 1'b1;
+        end else if (result.complete && result.status == STATUS_ERROR) begin
           break;
+        end else begin
+          ring_cycles(1);
         end
-        ring_cycles(1);
       end
     end
-    fail($sformatf("ring read of %h did not complete", address));
+    if (fails(!fetched)) begin
+      fail($sformatf("ring read of %h did not complete", address));
+    end
   endtask
 
   function automatic void check_register(logic [5:0] address, logic [15:0] value, logic [15:0] low, logic [15:0] low_mask,
@@ -715,10 +730,10 @@ module tre_tb;
     end else begin
       ok = ((value & low_mask) == (low & low_mask)) || ((value & high_mask) == (high & high_mask));
     end
-    if (!ok) begin
+    if (fails(!ok)) begin
       fail($sformatf("register %h reads %h, expected %h (interface note, section Register map)", address, value, high));
     end
-    if (address == REG_MIG_STATUS && value[11:9] > 3'(ENGINE_DRAIN)) begin
+    if (address == REG_MIG_STATUS && fails(value[11:9] > 3'(ENGINE_DRAIN))) begin
       fail($sformatf("MIG_STATUS reads %h, engine state %0d is none of the listed codes (interface note, section Register map)", value, value[11:9]));
     end
   endfunction
@@ -780,7 +795,7 @@ module tre_tb;
       cycles(1);
       waited++;
     end
-    if (waited >= limit) begin
+    if (fails(waited >= limit)) begin
       fail("update path did not drain");
     end
     cycles(2);
@@ -802,7 +817,7 @@ module tre_tb;
         waited++;
       end
     end while ((queued || model.table_in_update_path(table_id)) && waited < limit);
-    if (waited >= limit) begin
+    if (fails(waited >= limit)) begin
       fail($sformatf("updates of table %0d did not leave the update path", table_id));
     end
   endtask
@@ -816,7 +831,7 @@ module tre_tb;
   task automatic expect_code(int code, string what);
     logic [15:0] value;
     ring_read(REG_MIG_STATUS, value);
-    if (code >= 0 && int'(value[15:12]) != code) begin
+    if (code >= 0 && fails(int'(value[15:12]) != code)) begin
       fail($sformatf("%s: result code %0d, expected %0d (interface note, section Result codes)", what, value[15:12], code));
     end
   endtask
@@ -829,7 +844,7 @@ module tre_tb;
   task automatic expect_register(logic [5:0] address, logic [15:0] expected, string what);
     logic [15:0] value;
     ring_read(address, value);
-    if (value !== expected) begin
+    if (fails(value !== expected)) begin
       fail($sformatf("%s: register %h reads %h, expected %h (interface note, section Register map)", what, address, value, expected));
     end
   endtask
@@ -862,7 +877,7 @@ module tre_tb;
       waited++;
     end
     ring_read(REG_MIG_STATUS, value);
-    if (value[11:9] != 3'(ENGINE_IDLE)) begin
+    if (fails(value[11:9] != 3'(ENGINE_IDLE))) begin
       fail($sformatf("engine state %0d after the flip bound, expected idle (plan, section Migration engine)", value[11:9]));
     end
   endtask
@@ -992,8 +1007,10 @@ module tre_tb;
       end
       begin
         #(watchdog_ns);
-        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, watchdog_ns));
-        finish_run();
+        if (fails(!finished)) begin
+          fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, watchdog_ns));
+          finish_run();
+        end
       end
       begin
         run_test();
@@ -1013,7 +1030,8 @@ module tre_tb;
              model.copy_reads, model.copy_writes, model.copy_cancels, model.flips, dual_resolved, model.clears_started, model.updates_dropped, model.released_entries);
     $display("tre_tb: ring node answered %0d requests: %0d busy, %0d not ready, %0d error; %0d data flits dropped",
              ring_model.responses, ring_model.busy_answers, ring_model.not_ready_answers, ring_model.error_answers, ring_model.dropped_data);
-    if (errors == 0 && model.known && checks > 0) begin
+    $display("tre_tb: %0d checks executed", checks_executed);
+    if (errors == 0 && model.known && outputs_checked > 0) begin
       $display("BENCH PASS");
     end else if (errors == 0) begin
       $display("BENCH FAIL no output was checked");

@@ -35,7 +35,7 @@
         offered++;
       end
     end while (queued && offered < limit);
-    if (queued) begin
+    if (fails(queued)) begin
       fail($sformatf("updates of table %0d still pending after %0d idle cycles", table_id, offered));
     end
   endtask
@@ -61,7 +61,7 @@
     if (code != CODE_DONE) begin
       return;
     end
-    if (value[11:9] != 3'(ENGINE_COPY) || value[8:0] != 9'd0) begin
+    if (fails(value[11:9] != 3'(ENGINE_COPY) || value[8:0] != 9'd0)) begin
       fail($sformatf("MIGRATE of table %0d: status %h while the source is looked up in every cycle, expected the copy state with the pointer at 0 (plan, section Migration engine)",
                      table_id, value));
     end
@@ -72,7 +72,7 @@
   task automatic check_pointer(int expected);
     logic [15:0] value;
     ring_read(REG_MIG_STATUS, value);
-    if (int'(value[8:0]) != expected) begin
+    if (fails(int'(value[8:0]) != expected)) begin
       fail($sformatf("copy pointer %0d after %0d idle cycles of the source, expected %0d (plan, section Migration figure)",
                      value[8:0], expected, expected));
     end
@@ -115,7 +115,7 @@
       waited++;
       bank = find_free_bank(avoid);
     end
-    if (bank < 0) begin
+    if (fails(bank < 0)) begin
       fail($sformatf("no free clean bank after %0d cycles", limit));
     end
   endtask
@@ -183,7 +183,7 @@
 
     // MIGRATION FIGURE
     start_migration(2, 0, 6, code);
-    if (code != CODE_DONE) begin
+    if (fails(code != CODE_DONE)) begin
       fail($sformatf("MIGRATE(2, 0, 6) rejected with code %0d", code));
     end
     offered = 0;
@@ -195,7 +195,7 @@
       cycles(6);
       ring_read(REG_MIG_STATUS, value);
       pointer = int'(value[8:0]);
-      if (pointer != offered) begin
+      if (fails(pointer != offered)) begin
         fail($sformatf("copy pointer %0d after %0d idle cycles of the source (plan, section Migration figure: one copy read per idle cycle)",
                        pointer, offered));
       end
@@ -224,7 +224,7 @@
 
     measured_cycles = end_cycle - start_cycle + 1;
     per_kcycle = (measure_results * 1000) / measured_cycles;
-    if (measure_results != 2 * measured_cycles) begin
+    if (fails(measure_results != 2 * measured_cycles)) begin
       fail($sformatf("%0d results in %0d cycles of two lookups each", measure_results, measured_cycles));
     end
     $display("FIGURE lookups_per_kcycle %0d", per_kcycle);
@@ -293,13 +293,13 @@
     ring_push(1'b1, ring_header(OP_WRITE, 0, REG_COMMAND), head_tag);
     ring_push(1'b0, flip_command(3), data_tag);
     ring_collect(head_tag, result);
-    if (!(result.complete && result.status == STATUS_DONE)) begin
+    if (fails(!(result.complete && result.status == STATUS_DONE))) begin
       fail("a write to an idle node while the core is in reset was not taken (interface note, section Register crossing)");
     end
     // The ring goes on: a frame for another node passes, and this node answers busy
     ring_frame(ring_header(OP_WRITE, 5, REG_COMMAND), 16'hC000, result);
     ring_frame(ring_header(OP_READ, 0, REG_ACTIVE), 16'h0000, result);
-    if (!(result.complete && result.status == STATUS_BUSY)) begin
+    if (fails(!(result.complete && result.status == STATUS_BUSY))) begin
       fail($sformatf("request during core reset with an access pending answered %0d, expected busy (interface note, section Core reset alone)",
                      result.status));
     end
@@ -320,7 +320,7 @@
     header_percent = 100;
     @(core_step_done);
     header_percent = 70;
-    if (!model.update_taken) begin
+    if (fails(!model.update_taken)) begin
       fail("update in cycle 1 after core reset not taken (interface note, section First cycle after each reset)");
     end
     cycles(20);
@@ -334,7 +334,7 @@
     expect_register(REG_FLAGS, 16'h0000, "flags after reset");
     for (int address = 0; address < 32; address++) begin
       ring_read(6'(address), value);
-      if (value != 16'hFFFF) begin
+      if (fails(value != 16'hFFFF)) begin
         fail($sformatf("descriptor %h reads %h after reset, expected FFFF", address, value));
       end
     end
@@ -400,7 +400,7 @@
       @(ring_step_done);
     end while (core_cycle < model.reset_end_cycle + 221);
     ring_read(REG_CLEAN, value);
-    if (value != 16'h0000) begin
+    if (fails(value != 16'h0000)) begin
       fail($sformatf("CLEAN reads %h about cycle 252 after the reset, expected 0000 (interface note, section Core reset alone: all ones from cycle 257)", value));
     end
     expect_register(REG_MIG_STATUS, 16'h0000, "MIG_STATUS after a core reset in the middle of a copy");
@@ -510,15 +510,15 @@
     set_ring_reset(1'b0);
     ring_cycles(2);
     ring_frame(ring_header(OP_FETCH, 0, 6'h00), 16'h0000, result);
-    if (!(result.complete && result.status == STATUS_ERROR)) begin
+    if (fails(!(result.complete && result.status == STATUS_ERROR))) begin
       fail($sformatf("fetch after a ring reset answered %0d, expected error (interface note, section First cycle after each reset)", result.status));
     end
     ring_frame(ring_header(OP_WRITE, 0, REG_FLAGS), 16'h0000, result);
-    if (!(result.complete && result.status == STATUS_DONE)) begin
+    if (fails(!(result.complete && result.status == STATUS_DONE))) begin
       fail($sformatf("write after a ring reset answered %0d, expected done", result.status));
     end
     ring_read(REG_CONFIG, value);
-    if (value != 16'(BANKS_IN_BENCH)) begin
+    if (fails(value != 16'(BANKS_IN_BENCH))) begin
       fail($sformatf("CONFIG reads %h", value));
     end
 
@@ -571,7 +571,7 @@
     update_tables = 8'b0000_0011;
     cycles(600);
     quiet();
-    if (model.cnt_contention == 0) begin
+    if (fails(model.cnt_contention == 0)) begin
       fail("no contention cycle was produced");
     end
     expect_register(REG_FLAGS, 16'h0001, "sticky contention flag");
@@ -843,7 +843,7 @@
     write_expect(desc_address(0, int'(!model.active[0]), 0), 16'hFF01, CODE_SLOT_MOVED, "two ways of table 0 swapped");
     ring_write(desc_address(3, 1, 0), 16'hFFFF);
     ring_read(REG_CLEAN, value);
-    if (value[4]) begin
+    if (fails(value[4])) begin
       fail("bank 4 reads clean right after it was removed (plan, section Clean banks and the clear engine)");
     end
     write_expect(desc_address(3, 1, 0), 16'hFFF4, CODE_NOT_CLEAN, "bank 4 while it is cleared");
@@ -860,7 +860,7 @@
     wait_bank_clean(4);
     cycles(4);
     ring_read(REG_CLEAN, value);
-    if (!value[4]) begin
+    if (fails(!value[4])) begin
       fail("bank 4 does not read clean after its clear (design review, S5)");
     end
 
@@ -890,7 +890,7 @@
     row_high = 127;
     frozen_table[0] = 2;
     start_migration(2, 0, 5, code);
-    if (code != CODE_DONE) begin
+    if (fails(code != CODE_DONE)) begin
       fail($sformatf("MIGRATE(2, 0, 5) rejected with %0d", code));
     end
     expect_register(REG_MIG_TARGET, {2'b0, 4'd5, 4'd3, 3'd0, 3'd2}, "MIG_TARGET of the accepted MIGRATE");
@@ -945,7 +945,7 @@
     for (int t = 0; t < TABLES; t++) begin
       migrate_table_once(t, t % 3 - 1);
     end
-    if (flip_reads_drain == 0 || flip_reads_idle == 0) begin
+    if (fails(flip_reads_drain == 0 || flip_reads_idle == 0)) begin
       fail($sformatf("status reads around the flips found drain %0d times and idle %0d times; they did not meet the flips", flip_reads_drain, flip_reads_idle));
     end
     check_counters();
@@ -967,7 +967,7 @@
     int          read_cycle;
     int          idle_cycle;
     start_migration(table_id, 0, dst, code);
-    if (code != CODE_DONE) begin
+    if (fails(code != CODE_DONE)) begin
       fail($sformatf("MIGRATE(%0d, 0, %0d) rejected with code %0d", table_id, dst, code));
       return;
     end
@@ -996,7 +996,7 @@
       ring_read(REG_MIG_STATUS, value, 1'b0);
     join
     if (model.trace) $display("bench: MIG_STATUS %h read around the flip of table %0d, offset %0d", value, table_id, offset);
-    if (!(value[11:9] inside {3'(ENGINE_COPY), 3'(ENGINE_DRAIN), 3'(ENGINE_IDLE)}) || value[8:0] < 9'(ROWS - 1)) begin
+    if (fails(!(value[11:9] inside {3'(ENGINE_COPY), 3'(ENGINE_DRAIN), 3'(ENGINE_IDLE)}) || value[8:0] < 9'(ROWS - 1))) begin
       fail($sformatf("MIG_STATUS %h read at the end of the migration of table %0d, expected state copy, drain or idle with the pointer at 255 or 256 (interface note, section Register map)",
                      value, table_id));
     end
@@ -1065,7 +1065,7 @@
       int hops;
       hops = (k < 6) ? (1 << k) : 127;
       ring_frame(ring_header(OP_WRITE, hops, REG_COMMAND), 16'h4182, result);
-      if (!(result.complete && result.head[15] == 1'b0 && int'(result.head[12:6]) == hops - 1 && result.body == 16'h4182)) begin
+      if (fails(!(result.complete && result.head[15] == 1'b0 && int'(result.head[12:6]) == hops - 1 && result.body == 16'h4182))) begin
         fail($sformatf("request with hop count %0d came back as %h %h", hops, result.head, result.body));
       end
     end
@@ -1084,7 +1084,7 @@
     ring_push(1'b0, 16'h0000, tag);
     ring_collect(head_tag, result);
     ring_collect(head_tag + 2, second);
-    if (second.status != STATUS_BUSY) begin
+    if (fails(second.status != STATUS_BUSY)) begin
       fail($sformatf("second of two back-to-back writes answered %0d, expected busy (design review, R4)", second.status));
     end
     ring_cycles(16);
@@ -1094,16 +1094,16 @@
     ring_push(1'b0, 16'h0000, tag);
     ring_collect(head_tag, result);
     ring_collect(head_tag + 2, second);
-    if (second.status != STATUS_NOT_READY) begin
+    if (fails(second.status != STATUS_NOT_READY)) begin
       fail($sformatf("fetch right behind its read request answered %0d, expected not ready", second.status));
     end
     ring_cycles(16);
     ring_frame(ring_header(OP_FETCH, 0, 6'h00), 16'h0000, result);
-    if (!(result.complete && result.status == STATUS_DONE && result.body == 16'(BANKS_IN_BENCH) && result.head[5:0] == REG_CONFIG)) begin
+    if (fails(!(result.complete && result.status == STATUS_DONE && result.body == 16'(BANKS_IN_BENCH) && result.head[5:0] == REG_CONFIG))) begin
       fail($sformatf("fetch answered %h %h, expected done with CONFIG", result.head, result.body));
     end
     ring_frame(ring_header(OP_FETCH, 0, 6'h00), 16'h0000, result);
-    if (result.status != STATUS_ERROR) begin
+    if (fails(result.status != STATUS_ERROR)) begin
       fail($sformatf("second fetch of one read answered %0d, expected error", result.status));
     end
 
@@ -1113,13 +1113,13 @@
     ring_frame(ring_header(OP_READ, 0, REG_MIG_TARGET), 16'h0000, result);
     ring_cycles(16);
     ring_frame(ring_header(OP_FETCH, 0, 6'h00), 16'h0000, result);
-    if (!(result.status == STATUS_DONE && result.head[5:0] == REG_MIG_TARGET && result.body == 16'h3FC0)) begin
+    if (fails(!(result.status == STATUS_DONE && result.head[5:0] == REG_MIG_TARGET && result.body == 16'h3FC0))) begin
       fail($sformatf("fetch after two read requests answered %h %h, expected MIG_TARGET", result.head, result.body));
     end
 
     // RESERVED OPCODE
     ring_frame(ring_header(OP_RESERVED, 0, REG_COMMAND), 16'h4182, result);
-    if (result.status != STATUS_ERROR) begin
+    if (fails(result.status != STATUS_ERROR)) begin
       fail($sformatf("reserved opcode answered %0d, expected error", result.status));
     end
     ring_cycles(16);
@@ -1134,7 +1134,7 @@
     ring_push(1'b1, ring_header(OP_READ, 0, REG_CONFIG), head_tag);
     ring_push(1'b0, 16'h4182, tag);
     ring_collect(head_tag, result);
-    if (!(result.complete && result.status == STATUS_DONE)) begin
+    if (fails(!(result.complete && result.status == STATUS_DONE))) begin
       fail("request after headers without data flits was not answered done: they started an access");
     end
     ring_cycles(16);
@@ -1200,7 +1200,7 @@
     wait_bank_clean(old_bank);
     cycles(10);
     ring_read(REG_CLEAN, value);
-    if (!value[old_bank]) begin
+    if (fails(!value[old_bank])) begin
       fail($sformatf("bank %0d not clean after the FLIP that released it (design review, S4)", old_bank));
     end
     map_table(next_table, slots_of(old_bank));
@@ -1237,7 +1237,7 @@
     write_inactive(table_id, slots_of(active_bank));
     cycles(300);
     ring_read(REG_CLEAN, value);
-    if (!value[bank]) begin
+    if (fails(!value[bank])) begin
       fail($sformatf("bank %0d removed from an inactive version is not clean while its double write waits (design review, M1)", bank));
     end
     frozen_table[0] = -1;
@@ -1265,7 +1265,7 @@
       cycles(1);
     end
     cycles(6);
-    if (!model.table_in_update_path(table_id)) begin
+    if (fails(!model.table_in_update_path(table_id))) begin
       fail("the updates of the busy table did not wait in the issue window; the case was not produced");
     end
     write_expect(REG_COMMAND, flip_command(table_id), CODE_DONE, "FLIP with single writes of the table waiting");
@@ -1337,7 +1337,7 @@
     cycles(4);
     ring_write(REG_COMMAND, migrate_command(2, 0, 6));
     ring_read(REG_MIG_STATUS, value);
-    if (value[15:12] != 4'(CODE_DONE) || value[11:9] != 3'(ENGINE_WAIT) || value[8:0] != 9'd0) begin
+    if (fails(value[15:12] != 4'(CODE_DONE) || value[11:9] != 3'(ENGINE_WAIT) || value[8:0] != 9'd0)) begin
       fail($sformatf("MIGRATE with an older update of the table pending: status %h, expected the wait state (design review, S1)", value));
     end
     @(core_step_done);
@@ -1348,7 +1348,7 @@
     frozen_table[1] = -1;
     cycles(12);
     ring_read(REG_MIG_STATUS, value);
-    if (value[11:9] != 3'(ENGINE_COPY) || value[8:0] > 9'd5) begin
+    if (fails(value[11:9] != 3'(ENGINE_COPY) || value[8:0] > 9'd5)) begin
       fail($sformatf("status %h after eight free cycles, expected the copy state", value));
     end
     model.sync_copy(int'(value[8:0]));
@@ -1368,7 +1368,7 @@
       @(core_step_done);
       frozen_table[0] = 2;
       cycles(10);
-      if (model.copy_cancels == 0) begin
+      if (fails(model.copy_cancels == 0)) begin
         fail("the update did not meet a copy in flight; the cancel case was not produced");
       end
     end
@@ -1398,7 +1398,7 @@
     cycles(20);
     watch_table = -1;
     frozen_fixed = 1'b0;
-    if (watch_results < 20 || watch_misses != 0) begin
+    if (fails(watch_results < 20 || watch_misses != 0)) begin
       fail($sformatf("%0d of %0d lookups of two filled rows missed across the flip (protocol models, case 8)", watch_misses, watch_results));
     end
     frozen_table[0] = -1;
@@ -1438,7 +1438,7 @@
     cycles(5);
     push_update(2, 0, 53, random_key(), random_action());
     cycles(40);
-    if (first_new_lookup == 0 || first_new_lookup > last_read + 9) begin
+    if (fails(first_new_lookup == 0 || first_new_lookup > last_read + 9)) begin
       fail($sformatf("lookups of the migrated table used the new version from cycle %0d, after the last copy read in %0d; the bound is %0d (plan, section Migration engine)",
                      first_new_lookup, last_read, last_read + 9));
     end else begin
@@ -1503,7 +1503,7 @@
     update_percent = 100;
     cycles(300);
     update_tables = 8'b0000_0000;
-    if (updates_accepted - accepted_before != updates_offered - offered_before) begin
+    if (fails(updates_accepted - accepted_before != updates_offered - offered_before)) begin
       fail($sformatf("%0d of %0d offered updates accepted while two tables are looked up in every cycle (design review, R9)",
                      updates_accepted - accepted_before, updates_offered - offered_before));
     end
@@ -1515,7 +1515,7 @@
       push_update(2 + (i % 3), 0, 8 + i % 4, random_key(), random_action());
     end
     cycles(40);
-    if (model.ready) begin
+    if (fails(model.ready)) begin
       fail("update_ready still high with the issue window full; the stall case was not produced");
     end
     frozen_table[0] = -1;
@@ -1832,6 +1832,9 @@
       "handover":     test_handover();
       "update_load":  test_update_load();
       "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
+      default: begin
+        void'(fails(1'b1));
+        fail($sformatf("unknown test %s", test_name));
+      end
     endcase
   endtask
