@@ -60,6 +60,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/100fs",
     "plusargs": [
       "+test=workload",
       "+test=reset_core",

@@ -217,7 +217,7 @@ package tre_ref_pkg;
   } lookup_t;
 
   typedef struct packed {
-    longint      ready_ps;
+    longint      ready_fs;
     bit          write;
     logic [5:0]  address;
     logic [15:0] data;
@@ -264,7 +264,7 @@ package tre_ref_pkg;
 
     // TIME AND RESET
     int     cycle;
-    longint now_ps;
+    longint now_fs;
     bit     rst_history [3];
     int     samples;
     bit     reset_seen;
@@ -293,6 +293,7 @@ package tre_ref_pkg;
     logic [15:0] mig_target;
     access_t     accesses [$];
     int          accesses_done;
+    int          last_access_cycle;
 
     // ENGINE
     int          engine_state;
@@ -366,6 +367,7 @@ package tre_ref_pkg;
       in_update_valid = 0;
       in_header_valid = 0;
       accesses_done = 0;
+      last_access_cycle = 0;
       clears_started = 0;
       flips = 0;
       reset_end_cycle = 0;
@@ -376,7 +378,7 @@ package tre_ref_pkg;
       updates_written = 0;
       updates_dropped = 0;
       released_entries = 0;
-      now_ps = 0;
+      now_fs = 0;
       exp_in_reset = 0;
       exp_ready = 0;
       exp_header_valid = 0;
@@ -631,9 +633,9 @@ package tre_ref_pkg;
     endfunction
 
     // RING ACCESSES
-    function void queue_access(longint ready_ps, bit write, logic [5:0] address, logic [15:0] data);
+    function void queue_access(longint ready_fs, bit write, logic [5:0] address, logic [15:0] data);
       access_t a;
-      a.ready_ps = ready_ps;
+      a.ready_fs = ready_fs;
       a.write = write;
       a.address = address;
       a.data = data;
@@ -799,6 +801,7 @@ package tre_ref_pkg;
       logic [1:0]  command;
       logic [3:0]  previous [WAYS];
       accesses_done++;
+      last_access_cycle = cycle;
       if (trace) $display("model: cycle %0d register %s of %h, data %h", cycle, a.write ? "write" : "read", a.address, a.data);
       if (!a.write) begin
         return;
@@ -1000,7 +1003,7 @@ package tre_ref_pkg;
     endfunction
 
     // STEP
-    function void step(int n, longint time_ps);
+    function void step(int n, longint time_fs);
       bit            reset_now;
       bit            reset_next;
       bit            drain_now;
@@ -1024,7 +1027,7 @@ package tre_ref_pkg;
       bit            dst_written;
 
       cycle = n;
-      now_ps = time_ps;
+      now_fs = time_fs;
       rst_history[2] = rst_history[1];
       rst_history[1] = rst_history[0];
       rst_history[0] = in_rst_n;
@@ -1264,7 +1267,7 @@ package tre_ref_pkg;
       end
 
       // REGISTER ACCESSES
-      while (accesses.size() > 0 && accesses[0].ready_ps <= time_ps && n >= reset_end_cycle + 3) begin
+      while (accesses.size() > 0 && accesses[0].ready_fs <= time_fs && n >= reset_end_cycle + 3) begin
         execute_access(accesses.pop_front());
       end
 

@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module tre_tb;
   import tre_ref_pkg::*;
@@ -118,6 +118,35 @@ module tre_tb;
 
   int core_cycle = 0;
   int ring_cycle = 0;
+
+  // CLOCK EDGES
+  // The model and the planned register accesses take their times in femtoseconds from the
+  // rising edges seen here, so they follow the clocks as simulated.
+  longint clk_rise_fs    = 0;
+  longint clk_period_fs  = 0;
+  int     clk_rise_cycle = 0;     // the cycle that the last rising edge of clk ended
+  longint ring_rise_fs   = 0;
+  longint ring_period_fs = 0;
+
+  function automatic longint now_fs();
+    return longint'($realtime * 1.0e6);
+  endfunction
+
+  function automatic void note_rise(ref longint rise_fs, ref longint period_fs);
+    if (rise_fs > 0) begin
+      period_fs = now_fs() - rise_fs;
+    end
+    rise_fs = now_fs();
+  endfunction
+
+  always @(posedge clk) begin
+    note_rise(clk_rise_fs, clk_period_fs);
+    clk_rise_cycle = core_cycle;
+  end
+
+  always @(posedge ring_clk) begin
+    note_rise(ring_rise_fs, ring_period_fs);
+  end
 
   // ERRORS
   int    errors = 0;
@@ -388,7 +417,6 @@ module tre_tb;
   endtask
 
   task automatic step_core();
-    longint edge_ps;
     model.in_rst_n = rst_n;
     model.in_lookup_valid[0] = lookup0_valid;
     model.in_lookup_table[0] = lookup0_table;
@@ -402,8 +430,7 @@ module tre_tb;
     model.in_update = '{table_id: update_table, way: update_way, row: update_row, key: update_key, action: update_action};
     model.in_header_valid = header_in_valid;
     model.in_header_data = header_in_data;
-    edge_ps = longint'(($realtime + period_ns / 2.0) * 1000.0);
-    model.step(core_cycle, edge_ps);
+    model.step(core_cycle, clk_rise_fs + clk_period_fs);
     if (update_valid) begin
       updates_offered++;
     end
@@ -553,7 +580,6 @@ module tre_tb;
 
   always @(negedge ring_clk) begin
     string  message;
-    longint edge_ps;
     flit_t  flit;
     ring_cycle = ring_cycle + 1;
     if (ring_model != null) begin
@@ -597,8 +623,7 @@ module tre_tb;
       // ring period later.
       if (ring_model.will_start(flit)) begin
         access_predicted = 1'b1;
-        edge_ps = longint'(($realtime + ring_period_ns / 2.0) * 1000.0);
-        model.queue_access(edge_ps + longint'(2.0 * period_ns * 1000.0), ring_model.will_write(),
+        model.queue_access(ring_rise_fs + ring_period_fs + 2 * clk_period_fs, ring_model.will_write(),
                            ring_model.will_address(), flit.data);
       end
       ring_previous = flit;
@@ -617,6 +642,24 @@ module tre_tb;
   task automatic ring_cycles(int n);
     repeat (n) @(ring_step_done);
   endtask
+
+  // Cycle in which the model executes a register access whose frame is queued right after
+  // the ring step that comes steps ring cycles after the present one, with the node idle.
+  // The data flit is driven two ring cycles after the frame is queued and taken at the
+  // rising edge that ends its cycle, and the access is executed in the first core cycle
+  // that ends two core periods or more after that edge.
+  function automatic int access_cycle(int steps = 0);
+    longint ready_fs;
+    ready_fs = ring_rise_fs + longint'(steps + 3) * ring_period_fs + 2 * clk_period_fs;
+    return clk_rise_cycle + int'((ready_fs - clk_rise_fs + clk_period_fs - 1) / clk_period_fs);
+  endfunction
+
+  // Checks that the last register access was executed in the cycle it was planned for
+  function automatic void check_access_cycle(int planned);
+    if (fails(model.last_access_cycle != planned)) begin
+      fail($sformatf("bench: ring access executed in cycle %0d, planned for cycle %0d", model.last_access_cycle, planned));
+    end
+  endfunction
 
   task automatic ring_push(bit start, logic [15:0] data, output int tag);
     tag = ring_tag;
@@ -984,6 +1027,8 @@ module tre_tb;
     endcase
     ring_phase_ns = 1.0 + 0.37 * (seed % 7);
     void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    clk_period_fs = longint'(period_ns * 1.0e6);
+    ring_period_fs = longint'(ring_period_ns * 1.0e6);
     model.trace = $test$plusargs("trace");
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 0) begin

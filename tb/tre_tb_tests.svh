@@ -235,7 +235,7 @@
   endtask
 
   // CORE RESET ALONE
-  localparam int RESET_PHASE_CYCLES = 5;
+  localparam int CLEAN_READ_CYCLE = 252;
 
   task automatic test_reset_core();
     logic [15:0] value;
@@ -246,6 +246,10 @@
     int          code;
     int          head_tag;
     int          data_tag;
+    int          steps;
+    int          release_cycle;
+    int          read_cycle;
+    int          read_ring_cycle;
     frame_result_t result;
 
     power_on();
@@ -387,21 +391,38 @@
     lookup_percent = 100;
     update_percent = 50;
     update_tables = 8'b0000_0001;
-    // The reset ends at a fixed phase of ring_clk, so that the read of CLEAN below can be
-    // placed in the last eight cycles of the clear.
+    // The reset of at least 36 cycles is released in the cycle that lets a read of CLEAN,
+    // queued at a ring step, execute in cycle 252 after the reset. The mask is still 0 in
+    // every bit there, five cycles before it turns to all ones. Cycle 1 after the reset is
+    // three cycles after the release.
     @(ring_step_done);
-    cycles(RESET_PHASE_CYCLES);
-    core_reset(36);
+    steps = 0;
+    while (access_cycle(steps) - CLEAN_READ_CYCLE - 2 < core_cycle + 38) begin
+      steps++;
+    end
+    read_cycle = access_cycle(steps);
+    read_ring_cycle = ring_cycle + steps;
+    release_cycle = read_cycle - CLEAN_READ_CYCLE - 2;
+    set_core_reset(1'b0);
+    while (core_cycle < release_cycle - 1) begin
+      cycles(1);
+    end
+    set_core_reset(1'b1);
+    cycles(3);
     traffic_off();
     update_queue.delete();
-    cycles(10);
-    // The clean mask is read close before cycle 257, where it is still 0 in every bit
-    do begin
+    if (fails(read_cycle != model.reset_end_cycle + CLEAN_READ_CYCLE - 1)) begin
+      fail($sformatf("bench: CLEAN read planned for cycle %0d after the reset, expected %0d",
+                     read_cycle - model.reset_end_cycle + 1, CLEAN_READ_CYCLE));
+    end
+    while (ring_cycle < read_ring_cycle) begin
       @(ring_step_done);
-    end while (core_cycle < model.reset_end_cycle + 221);
+    end
     ring_read(REG_CLEAN, value);
+    check_access_cycle(read_cycle);
     if (fails(value != 16'h0000)) begin
-      fail($sformatf("CLEAN reads %h about cycle 252 after the reset, expected 0000 (interface note, section Core reset alone: all ones from cycle 257)", value));
+      fail($sformatf("CLEAN reads %h in cycle %0d after the reset, expected 0000 (interface note, section Core reset alone: all ones from cycle 257)",
+                     value, CLEAN_READ_CYCLE));
     end
     expect_register(REG_MIG_STATUS, 16'h0000, "MIG_STATUS after a core reset in the middle of a copy");
     expect_register(REG_ACTIVE, 16'h0000, "active versions after the second reset");
@@ -951,8 +972,7 @@
     check_counters();
   endtask
 
-  localparam int STATUS_READ_CYCLES = 27;
-  localparam int FLIP_CYCLES        = 9;
+  localparam int FLIP_CYCLES = 9;
 
   int flip_reads_drain = 0;
   int flip_reads_idle  = 0;
@@ -978,11 +998,11 @@
     check_pointer(ROWS - 1);
     ring_cycles(8);
 
-    // A read request pushed right after a ring step reaches the core STATUS_READ_CYCLES
-    // later, and a single idle cycle of src presented in cycle p gives the flip at the
-    // end of cycle p+FLIP_CYCLES-1.
+    // A read request pushed right after a ring step is executed in the cycle that
+    // access_cycle gives, and a single idle cycle of src presented in cycle p gives the flip
+    // at the end of cycle p+FLIP_CYCLES-1.
     @(ring_step_done);
-    read_cycle = core_cycle + STATUS_READ_CYCLES;
+    read_cycle = access_cycle();
     idle_cycle = read_cycle - FLIP_CYCLES + offset;
     fork
       begin
@@ -995,6 +1015,7 @@
       end
       ring_read(REG_MIG_STATUS, value, 1'b0);
     join
+    check_access_cycle(read_cycle);
     if (model.trace) $display("bench: MIG_STATUS %h read around the flip of table %0d, offset %0d", value, table_id, offset);
     if (fails(!(value[11:9] inside {3'(ENGINE_COPY), 3'(ENGINE_DRAIN), 3'(ENGINE_IDLE)}) || value[8:0] < 9'(ROWS - 1))) begin
       fail($sformatf("MIG_STATUS %h read at the end of the migration of table %0d, expected state copy, drain or idle with the pointer at 255 or 256 (interface note, section Register map)",
