@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -71,6 +71,7 @@
+@@ -72,6 +72,7 @@
        "+test=ring",
        "+test=handover",
        "+test=update_load",
@@ -12,7 +12,20 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
 --- a/tb/tre_ref_pkg.sv
 +++ b/tb/tre_ref_pkg.sv
-@@ -29,6 +29,7 @@
+@@ -16,6 +16,12 @@
+   // window that starts from a ring access is widened by this many cycles at its end.
+   localparam int ACCESS_SLACK = 8;
+ 
++  // A ring access whose request reaches the core this close to a core clock edge is checked
++  // against the cycles on both sides of that edge. The bench's clocks are exact at its time
++  // precision, so only an edge at the same instant is left, where the request synchronizer
++  // samples as its input changes.
++  localparam longint EDGE_WINDOW_FS = 0;
++
+   // REGISTER ADDRESSES
+   localparam logic [5:0] REG_ACTIVE            = 6'h20;
+   localparam logic [5:0] REG_COMMAND           = 6'h21;
+@@ -29,6 +35,7 @@
    localparam logic [5:0] REG_CNT_UNCORRECTABLE = 6'h29;
    localparam logic [5:0] REG_CNT_CONTENTION    = 6'h2A;
    localparam logic [5:0] REG_CNT_DROPPED       = 6'h2B;
@@ -20,7 +33,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
  
    // RING FIELDS
    localparam logic [1:0] OP_READ     = 2'd0;
-@@ -214,6 +215,8 @@
+@@ -214,6 +221,8 @@
      int              uncorrectable;
      int              alt_corrected;
      int              alt_uncorrectable;
@@ -29,7 +42,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
    } lookup_t;
  
    typedef struct packed {
-@@ -223,6 +226,31 @@
+@@ -223,6 +232,31 @@
      logic [15:0] data;
    } access_t;
  
@@ -61,16 +74,15 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
    typedef struct packed {
      int  first_lo;      // first clear write, earliest
      int  first_hi;      // first clear write, latest
-@@ -293,6 +321,39 @@
-     logic [15:0] mig_target;
+@@ -294,6 +328,38 @@
      access_t     accesses [$];
      int          accesses_done;
-+    int          last_access_cycle;
-+    longint      last_time_ps;
+     int          last_access_cycle;
++    longint      last_time_fs;
 +
 +    // COUNTER AND ERR_LOG TIMING
 +    // Events of cycle n are added to the counters at the end of n+1 and logged in ERR_LOG at
-+    // the end of n. A ring access whose request reaches the core within a picosecond of a
++    // the end of n. A ring access whose request reaches the core within EDGE_WINDOW_FS of a
 +    // clock edge may be executed a cycle later than the model assumes; the slack and the
 +    // ERR_LOG candidates cover that case.
 +    counts_t     additions [int];
@@ -101,12 +113,11 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
  
      // ENGINE
      int          engine_state;
-@@ -366,6 +427,16 @@
-       in_update_valid = 0;
+@@ -368,6 +434,15 @@
        in_header_valid = 0;
        accesses_done = 0;
-+      last_access_cycle = 0;
-+      last_time_ps = 0;
+       last_access_cycle = 0;
++      last_time_fs = 0;
 +      reads_done = 0;
 +      last_read_cycle = 0;
 +      uncertain_accesses = 0;
@@ -118,7 +129,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        clears_started = 0;
        flips = 0;
        reset_end_cycle = 0;
-@@ -416,6 +487,18 @@
+@@ -418,6 +493,18 @@
        cnt_uncorrectable = 0;
        cnt_contention = 0;
        cnt_dropped = 0;
@@ -137,7 +148,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        flag_contention = 0;
        result_code = 0;
        command_value = 16'h0000;
-@@ -617,11 +700,243 @@
+@@ -619,11 +706,243 @@
          REG_CNT_UNCORRECTABLE: value = 16'(cnt_uncorrectable);
          REG_CNT_CONTENTION: value = 16'(cnt_contention);
          REG_CNT_DROPPED: value = 16'(cnt_dropped);
@@ -381,7 +392,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
      function bit is_counter(logic [5:0] address);
        return address >= REG_CNT_CORRECTED && address <= REG_CNT_DROPPED;
      endfunction
-@@ -798,9 +1113,46 @@
+@@ -800,10 +1119,46 @@
        int          code;
        logic [1:0]  command;
        logic [3:0]  previous [WAYS];
@@ -389,9 +400,9 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
 +      bit          early;
 +      int          index;
        accesses_done++;
-+      last_access_cycle = cycle;
-+      late = (now_ps - a.ready_ps) <= 1;
-+      early = a.ready_ps > last_time_ps && (a.ready_ps - last_time_ps) <= 1;
+       last_access_cycle = cycle;
++      late = (now_fs - a.ready_fs) <= EDGE_WINDOW_FS;
++      early = a.ready_fs > last_time_fs && (a.ready_fs - last_time_fs) <= EDGE_WINDOW_FS;
 +      if (late || early) begin
 +        uncertain_accesses++;
 +      end
@@ -428,7 +439,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          return;
        end
        if (a.address < 6'h20) begin
-@@ -859,6 +1211,7 @@
+@@ -862,6 +1217,7 @@
                flip_table = table_id;
                flip_lo = cycle + 1;
                flip_hi = cycle + 6 + ACCESS_SLACK;
@@ -436,7 +447,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
              end
            end else begin
              result_code = CODE_BAD_COMMAND;
-@@ -869,10 +1222,6 @@
+@@ -872,10 +1228,6 @@
              flag_contention = 0;
            end
          end
@@ -447,7 +458,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          default: ;
        endcase
      endfunction
-@@ -926,6 +1275,8 @@
+@@ -929,6 +1281,8 @@
        entry.uncorrectable = 0;
        entry.alt_corrected = 0;
        entry.alt_uncorrectable = 0;
@@ -456,7 +467,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        if (!entry.served) begin
          return;
        end
-@@ -935,6 +1286,7 @@
+@@ -938,6 +1292,7 @@
            d = decode(mem[bank][entry.row]);
            entry.corrected += d.corrected;
            entry.uncorrectable += d.uncorrectable;
@@ -464,7 +475,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
            if (!entry.hit && !d.uncorrectable && d.key == entry.key && d.action != 0) begin
              entry.hit = 1;
              entry.action = d.action;
-@@ -948,6 +1300,7 @@
+@@ -951,6 +1306,7 @@
              d = decode(mem[bank][entry.row]);
              entry.alt_corrected += d.corrected;
              entry.alt_uncorrectable += d.uncorrectable;
@@ -472,7 +483,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
              if (!entry.alt_hit && !d.uncorrectable && d.key == entry.key && d.action != 0) begin
                entry.alt_hit = 1;
                entry.alt_action = d.action;
-@@ -955,8 +1308,6 @@
+@@ -958,8 +1314,6 @@
            end
          end
        end
@@ -481,7 +492,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
      endfunction
  
      // Per-way contents of a lookup's row, for error reports
-@@ -978,8 +1329,8 @@
+@@ -981,8 +1335,8 @@
  
      // The scoreboard saw a lookup that used the new version of a flipping table
      function void took_alternative(lookup_t entry);
@@ -492,11 +503,11 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
      endfunction
  
      function lookup_t resolve_lookup(int presented, int table_id, int row, logic [95:0] key, bit served);
-@@ -1057,10 +1408,16 @@
+@@ -1060,10 +1414,16 @@
              clean_hi[b] = n + 1 + 256;
            end
          end
-+        last_time_ps = time_ps;
++        last_time_fs = time_fs;
          expect_outputs(reset_next);
          return;
        end
@@ -509,7 +520,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        drain_now = (engine_state == ENGINE_DRAIN) && n >= drain_start;
        drain_table = flip_pending ? flip_table : mig_table;
  
-@@ -1125,6 +1482,7 @@
+@@ -1128,6 +1488,7 @@
            flip_table = mig_table;
            flip_lo = n + 1;
            flip_hi = n + 6;
@@ -517,7 +528,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          end
        end
  
-@@ -1166,7 +1524,7 @@
+@@ -1169,7 +1530,7 @@
          active_slot = desc[u1_entry.table_id][active[u1_entry.table_id]][u1_entry.way];
          inactive_slot = desc[u1_entry.table_id][!active[u1_entry.table_id]][u1_entry.way];
          if (active_slot == NO_BANK && inactive_slot == NO_BANK) begin
@@ -526,7 +537,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
            updates_dropped++;
            u1_leaving = 1;
          end else if (win_count_start < WINDOW_DEPTH) begin
-@@ -1233,7 +1591,7 @@
+@@ -1236,7 +1597,7 @@
          end
        end
        if (contention) begin
@@ -535,7 +546,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          flag_contention = 1;
        end
        foreach (pipe0[i]) begin
-@@ -1268,6 +1626,9 @@
+@@ -1271,6 +1632,9 @@
          execute_access(accesses.pop_front());
        end
  
@@ -545,11 +556,11 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        // FLIP
        if (flip_pending && n == flip_hi) begin
          do_flip(flip_table);
-@@ -1299,9 +1660,60 @@
+@@ -1302,9 +1666,60 @@
          h0_data = in_header_data;
        end
  
-+      last_time_ps = time_ps;
++      last_time_fs = time_fs;
        expect_outputs(reset_next);
      endfunction
  
@@ -609,7 +620,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
 diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
 --- a/tb/tre_tb.sv
 +++ b/tb/tre_tb.sv
-@@ -500,6 +500,7 @@
+@@ -527,6 +527,7 @@
          fail($sformatf("table %0d: the lookup of cycle %0d used the old version after the lookup of cycle %0d used the new one (plan, section Migration engine: a flip applies at one edge)",
                         table_id, old_version_until[table_id], new_version_from[table_id]));
        end
@@ -617,7 +628,7 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
      end
    endtask
  
-@@ -684,8 +685,10 @@
+@@ -727,8 +728,10 @@
      logic [15:0]   high;
      logic [15:0]   high_mask;
      bit            requested;
@@ -628,7 +639,7 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
      fetched = 1'b0;
      for (int attempt = 0; attempt < 200 && !fetched; attempt++) begin
        requested = 0;
-@@ -706,7 +709,9 @@
+@@ -749,7 +752,9 @@
          if (result.complete && result.head[15] && result.status == STATUS_DONE) begin
            value = result.body;
            high = model.read_register(address, high_mask);
@@ -639,7 +650,7 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
              check_register(address, value, low, low_mask, high, high_mask);
            end
            fetched = 1'b1;
-@@ -738,6 +743,34 @@
+@@ -781,6 +786,34 @@
      end
    endfunction
  
@@ -674,11 +685,11 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
    // CORE HELPERS
    task automatic cycles(int n);
      repeat (n) @(core_step_done);
-@@ -1030,6 +1063,8 @@
+@@ -1075,6 +1108,8 @@
               model.copy_reads, model.copy_writes, model.copy_cancels, model.flips, dual_resolved, model.clears_started, model.updates_dropped, model.released_entries);
      $display("tre_tb: ring node answered %0d requests: %0d busy, %0d not ready, %0d error; %0d data flits dropped",
               ring_model.responses, ring_model.busy_answers, ring_model.not_ready_answers, ring_model.error_answers, ring_model.dropped_data);
-+    $display("tre_tb: %0d reads of counters and ERR_LOG checked against the cycle that executed them, %0d of ERR_LOG with an error logged, %0d accesses within a picosecond of a clock edge, %0d lookup errors with two outcomes across a flip",
++    $display("tre_tb: %0d reads of counters and ERR_LOG checked against the cycle that executed them, %0d of ERR_LOG with an error logged, %0d accesses that reach the core at a clock edge, %0d lookup errors with two outcomes across a flip",
 +             exact_reads, err_log_reads_valid, model.uncertain_accesses, model.err_splits);
      $display("tre_tb: %0d checks executed", checks_executed);
      if (errors == 0 && model.known && outputs_checked > 0) begin
@@ -694,7 +705,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
    endtask
  
    // WORKLOAD
-@@ -1788,13 +1789,19 @@
+@@ -1809,13 +1810,19 @@
            quiet();
            check_counters();
            if (chance(50)) begin
@@ -716,7 +727,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
          7: begin
            if (seed % 2 == 0 && chance(30)) begin
              core_reset(random_range(32, 60));
-@@ -1814,11 +1821,355 @@
+@@ -1835,11 +1842,353 @@
      end
      quiet();
      check_counters();
@@ -778,10 +789,8 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +    plan.delete();
 +  endtask
 +
-+  // Starts a register access right after a ring edge, so that the core cycle that executes
-+  // it is known in advance. The data flit leaves two ring cycles later and is taken half a
-+  // ring period after that, and the request then needs two core edges to cross. Cycle n
-+  // ends at the rising edge at n periods plus a half.
++  // Starts a register access right after a ring step, so that the core cycle that executes
++  // it is known in advance
 +  task automatic timed_access(bit write, logic [5:0] address, logic [15:0] data, output int cycle);
 +    while (ring_model.busy && ring_model.cycle < ring_model.idle_certain) begin
 +      ring_cycles(1);
@@ -790,7 +799,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
 +    if (fails(ring_tx.size() != 0)) begin
 +      fail("bench: ring frames still queued before a timed access");
 +    end
-+    cycle = int'($ceil(($realtime + 2.5 * ring_period_ns + 2.0 * period_ns) / period_ns - 0.5));
++    cycle = access_cycle();
 +    timed_done = 1'b0;
 +    fork
 +      begin
@@ -1073,7 +1082,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
  
    task automatic run_test();
      case (test_name)
-@@ -1832,6 +2183,7 @@
+@@ -1853,6 +2202,7 @@
        "handover":     test_handover();
        "update_load":  test_update_load();
        "random":       test_random();
