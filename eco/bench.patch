@@ -620,7 +620,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
 diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
 --- a/tb/tre_tb.sv
 +++ b/tb/tre_tb.sv
-@@ -527,6 +527,7 @@
+@@ -531,6 +531,7 @@
          fail($sformatf("table %0d: the lookup of cycle %0d used the old version after the lookup of cycle %0d used the new one (plan, section Migration engine: a flip applies at one edge)",
                         table_id, old_version_until[table_id], new_version_from[table_id]));
        end
@@ -628,7 +628,7 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
      end
    endtask
  
-@@ -727,8 +728,10 @@
+@@ -731,8 +732,10 @@
      logic [15:0]   high;
      logic [15:0]   high_mask;
      bit            requested;
@@ -639,7 +639,7 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
      fetched = 1'b0;
      for (int attempt = 0; attempt < 200 && !fetched; attempt++) begin
        requested = 0;
-@@ -749,7 +752,9 @@
+@@ -753,7 +756,9 @@
          if (result.complete && result.head[15] && result.status == STATUS_DONE) begin
            value = result.body;
            high = model.read_register(address, high_mask);
@@ -650,7 +650,7 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
              check_register(address, value, low, low_mask, high, high_mask);
            end
            fetched = 1'b1;
-@@ -781,6 +786,34 @@
+@@ -785,6 +790,34 @@
      end
    endfunction
  
@@ -685,7 +685,7 @@ diff -ruN a/tb/tre_tb.sv b/tb/tre_tb.sv
    // CORE HELPERS
    task automatic cycles(int n);
      repeat (n) @(core_step_done);
-@@ -1075,6 +1108,8 @@
+@@ -1079,6 +1112,8 @@
               model.copy_reads, model.copy_writes, model.copy_cancels, model.flips, dual_resolved, model.clears_started, model.updates_dropped, model.released_entries);
      $display("tre_tb: ring node answered %0d requests: %0d busy, %0d not ready, %0d error; %0d data flits dropped",
               ring_model.responses, ring_model.busy_answers, ring_model.not_ready_answers, ring_model.error_answers, ring_model.dropped_data);

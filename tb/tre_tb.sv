@@ -128,8 +128,12 @@ module tre_tb;
   longint ring_rise_fs   = 0;
   longint ring_period_fs = 0;
 
+  // The time is copied into a variable before it is scaled, because the sign-off simulator
+  // (Verilator 5.046) truncates $realtime to whole nanoseconds inside a product.
   function automatic longint now_fs();
-    return longint'($realtime * 1.0e6);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1.0e6);
   endfunction
 
   function automatic void note_rise(ref longint rise_fs, ref longint period_fs);
