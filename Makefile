@@ -578,12 +578,12 @@ banks-cases: $(ECO_DESIGN)
 # RELEASE 1.1 AT BANK COUNTS 7 AND 9
 # The same runs on the patched copy, and at 9 banks err_log and one more random run.
 # err_log migrates a way into bank 7 and maps banks 0 to 7 alone, so it runs at 9 only and
-# never reaches bank 8. Random seed 5 is a seed whose traffic logs an uncorrectable error
+# never reaches bank 8. Random seed 241 is a seed whose traffic logs an uncorrectable error
 # in bank 8 and reads it back, which the probe bound into the register block prints. The
 # run fails without that line, since another seed or a change of the bench can lose it.
 # The bad-input cases in tests/cases/banks override the seed, the folders and the source.
 ECO_BANKS        := $(ECO_BUILD)/banks
-ECO_BANKS_SEED   := 5
+ECO_BANKS_SEED   := 241
 ECO_BANKS_SOURCE := $(ECO_SRC)
 ECO_BANKS_RUN     = BANKS_SOURCE=$(ECO_BANKS_SOURCE) BANKS_OUT=$(ECO_BANKS) BANKS_SIMULATE='$(SIM_FOUR_STATE)' \
                     BANKS_MORE_FILES=tests/banks/err_log_probe.sv tests/banks/run.sh

@@ -318,7 +318,7 @@ out of the log, and the clear rule consistent between ``ERR_LOG`` and
      - New run ``+test=err_log`` on the patched bench, and ``ERR_LOG`` in
        the reference model of every run.
      - ``err_log`` at BANKS 8 and 9, which never names bank 8. Bank 8 at
-       BANKS 9 is logged and read back in ``random`` (seed 5) outside
+       BANKS 9 is logged and read back in ``random`` (seed 241) outside
        sign-off (``make eco-banks-test``, in CI)
    * - E6
      - At eight banks the top bit of the bank field is constant 0.

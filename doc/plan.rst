@@ -1443,7 +1443,7 @@ expected at the same count, so every result code and its check order is
 exercised at 7 and 9 banks as well. The other runs are made at 8 banks only,
 since several of them map bank 7 or give one table eight distinct banks.
 Release 1.1's patched copy gets the same runs (``make eco-banks-test``, in
-CI), and at 9 banks also ``err_log`` and ``random`` with seed 5. The
+CI), and at 9 banks also ``err_log`` and ``random`` with seed 241. The
 ``err_log`` run names banks 0 to 7 only, so bank 8 of ``ERR_LOG`` is reached
 by the random run alone. A probe bound into the register block prints every
 read of ``ERR_LOG`` that returns an error, and the run fails unless one of

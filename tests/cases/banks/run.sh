@@ -51,7 +51,7 @@ PACKAGE_BANKS=8 make --no-print-directory eco-banks-test ECO_BANKS=$work/eco_mis
 check_case eco_mismatch "$log" $? 2 \
     "^banks 7: package BANKS = 8, clk 1 ns\$" "register 27 reads 0008, expected 0007" "^banks: 0 passed, 3 failed\$" \
     "^banks 9: package BANKS = 8, clk 1 ns\$" "register 27 reads 0008, expected 0009" "^banks: 1 passed, 4 failed\$" \
-    "^banks 9  test=random,seed=5 +FAIL"
+    "^banks 9  test=random,seed=241 +FAIL"
 
 # RELEASE 1.1, A SEED THAT NEVER READS BANK 8
 # Seed 2 passes the bench, but logs no error in bank 8, so the line that the seed's run
@@ -63,7 +63,7 @@ check_case eco_seed "$log" $? 2 \
 
 # RELEASE 1.1, ERR_LOG BLIND TO BANK 8
 # A copy of the patched RTL whose error location register skips bank 8. The read of bank 8
-# in the seed 5 run must then fail the bench.
+# in the seed 241 run must then fail the bench.
 source=$work/blind_source
 cp -r build/eco/src "$source" || exit 1
 sed -i 's/if (error\[bank\]) begin/if (error[bank] \&\& bank != 8) begin/' "$source/rtl/tre_err_log.sv"
@@ -76,7 +76,7 @@ else
     status=0
 fi
 check_case eco_blind "$log" "$status" 2 \
-    "^banks 9  test=random,seed=5 +FAIL .* register 2c read in cycle [0-9]+ reads [0-9a-f]{4}, expected c80b"
+    "^banks 9  test=random,seed=241 +FAIL .* register 2c read in cycle [0-9]+ reads [0-9a-f]{4}, expected c800"
 
 if [ "$failures" -ne 0 ]; then
     echo "bank count tests: $failures failed"
