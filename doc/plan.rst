@@ -1354,8 +1354,8 @@ response in every cycle, valid or not. Its runs are:
        clean mask from cycle 257, lookup, update and header vector in cycle
        1, a register access pending across the reset executed once, the
        ring going on, old entries of all eight banks missing after the
-       reset, the clean mask still 0 a few cycles before cycle 257, a reset
-       while copy reads of the source are in flight
+       reset, the clean mask still 0 in cycle 252, a reset while copy reads
+       of the source are in flight
    * - ``+test=reset_ring``
      - ring reset alone at every flit position of a frame, malformed frames
        dropped, registers unchanged, fetch error after the reset, the core
@@ -1403,6 +1403,28 @@ response in every cycle, valid or not. Its runs are:
        counted, the copied error logged at dst), a ring reset alone, and a
        core reset in mid-traffic with a read executed in cycle 1 after it
 
+Every run prints the number of checks it executed before its verdict
+(``tre_tb: N checks executed``). A check counts each time its condition
+is evaluated, whether it passes or fails.
+
+The testbench is simulated at a precision of 100 fs (``timescale`` of
+1ns/100fs, also given as the bench's ``timescale`` in ``design.json``).
+Every clock it drives is then exact, because the half periods of the core
+clock (0.5, 0.4545 and 0.4765 ns for 1.0, 0.909 and 0.953 ns) and of the
+ring clock (periods of 9.961, 9.991, 10.0, 10.013 and 10.037 ns) are
+whole steps of 100 fs. At 1 ps the core clock of the grade ran at 0.910
+ns. The reference model and the planned ring accesses also take their
+times from the rising edges that the testbench has seen, in femtoseconds,
+and not from the nominal periods. The model executes a register access in
+the first core cycle that ends two core periods or more after the ring edge
+that takes its data flit. A run that needs an access in a given core cycle
+(the ``CLEAN`` read in cycle 252 after a core reset, the status reads
+around each flip in ``migrate_cmds``, the timed accesses of ``err_log``)
+queues it at a ring step chosen from those edges, and fails unless the
+model executed it in that cycle. We do both: the precision keeps the
+simulated clocks at the periods that are signed off, and the counted edges
+keep the plans right for any ratio of the two clocks and any precision.
+
 Release 1.1's bench is the patched copy (section Error location register).
 Its reference model predicts ``ERR_LOG`` in every cycle, and predicts the
 counters with the clear rule of the interface note exactly, and every run
@@ -1410,10 +1432,13 @@ that reads the counters reads ``ERR_LOG`` too. Three limits of that bench
 are known. The model executes a register access that was pending across a
 core reset in cycle 4 after it, where the design does so in cycle 1; the
 registers read 0 in all four cycles, so the bench cannot tell them apart.
-A ring access that reaches the core within 1 ps of a clock edge is checked
-against either of the two cycles (three reads in the random runs, none in
-``err_log``). During a flip, where the results cannot show which map
-version a lookup used, the model keeps both candidate values of
+A ring access that reaches the core at the same instant as a core clock
+edge is checked against the cycles on both sides of that edge, because the
+request synchronizer then samples as its input changes. With exact clocks
+no other access is in doubt. Of the sign-off runs, one access meets an
+edge at 0.909 ns (in ``handover``), one at 0.953 ns (in ``random`` with
+seed 2) and none at 1.0 ns. During a flip, where the results cannot show
+which map version a lookup used, the model keeps both candidate values of
 ``ERR_LOG`` (three lookups in ``handover``).
 
 The sign-off mutant check catches 29 of 30 mutants over all modules and 19
@@ -1665,23 +1690,20 @@ Hold, IR drop and the crossing at 1.1 GHz
 Verification of the grade
 -------------------------
 
-The grade runs release 1.1's testbench unchanged, with the runs and seeds
-of release 1.1's sign-off and ``+period_ns=0.909``. Nine of its twelve
-runs pass, the workload among them (2,000 lookups per 1,000 cycles, a
-latency of 7 cycles with a spread of 0, and 256 idle source cycles for a
-migration). Three fail in the bench's own timing of ring accesses and
-pass at 1.0 ns on the same RTL:
+The grade runs release 1.1's testbench with the runs and seeds of release
+1.1's sign-off and ``+period_ns=0.909``, and all twelve runs pass. The
+workload gives 2,000 lookups per 1,000 cycles, a latency of 7 cycles with
+a spread of 0, and 256 idle source cycles for a migration.
 
-- ``err_log`` plans its timed accesses from the simulated time over the
-  period. At a precision of 1 ps the half period of 454.5 ps becomes 455
-  ps, and the plan drifts about a cycle a microsecond.
-- ``reset_core`` and ``migrate_cmds`` count fixed numbers of core cycles
-  for ring accesses (the lead of the ``CLEAN`` read after a core reset,
-  27 status read cycles around a flip) that assume a core clock ten times
-  the ring clock's.
-
-The bench is locked while the grade is closed, so the three runs stay in
-and are listed as misses, with the gate simulations, coverage and mutants
-that repeat them. Release 1.1's patched bench also runs at ``BANKS`` 7 and
-9 (``make eco-banks-test``), with an error in bank 8 logged and read back
-at 9 banks.
+Three of the runs failed in the testbench's own timing of ring accesses
+until the testbench was mended, and passed at 1.0 ns on the same RTL.
+``err_log`` planned its timed accesses from the simulated time over the
+nominal period, while a precision of 1 ps ran the clock at 0.910 ns.
+``reset_core`` and ``migrate_cmds`` counted core cycles for ring accesses
+as if the core clock were ten times the ring clock's. The testbench now
+plans every such access from counted clock edges at a precision of 100 fs
+(section Verification plan). The same runs pass at 1.0 and 0.909 ns on both
+releases' benches and at 0.953 ns, a period with no whole ratio to any ring
+period (``make bench-sweep``). Release 1.1's patched bench also runs at
+``BANKS`` 7 and 9 (``make eco-banks-test``), with an error in bank 8
+logged and read back at 9 banks.
