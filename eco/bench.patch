@@ -61,7 +61,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
    typedef struct packed {
      int  first_lo;      // first clear write, earliest
      int  first_hi;      // first clear write, latest
-@@ -293,6 +321,39 @@
+@@ -306,6 +334,39 @@
      logic [15:0] mig_target;
      access_t     accesses [$];
      int          accesses_done;
@@ -101,7 +101,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
  
      // ENGINE
      int          engine_state;
-@@ -366,6 +427,16 @@
+@@ -379,6 +440,16 @@
        in_update_valid = 0;
        in_header_valid = 0;
        accesses_done = 0;
@@ -118,7 +118,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        clears_started = 0;
        flips = 0;
        reset_end_cycle = 0;
-@@ -416,6 +487,18 @@
+@@ -430,6 +501,18 @@
        cnt_uncorrectable = 0;
        cnt_contention = 0;
        cnt_dropped = 0;
@@ -137,7 +137,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        flag_contention = 0;
        result_code = 0;
        command_value = 16'h0000;
-@@ -617,11 +700,243 @@
+@@ -634,11 +717,243 @@
          REG_CNT_UNCORRECTABLE: value = 16'(cnt_uncorrectable);
          REG_CNT_CONTENTION: value = 16'(cnt_contention);
          REG_CNT_DROPPED: value = 16'(cnt_dropped);
@@ -381,7 +381,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
      function bit is_counter(logic [5:0] address);
        return address >= REG_CNT_CORRECTED && address <= REG_CNT_DROPPED;
      endfunction
-@@ -798,9 +1113,46 @@
+@@ -878,9 +1193,46 @@
        int          code;
        logic [1:0]  command;
        logic [3:0]  previous [WAYS];
@@ -428,7 +428,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          return;
        end
        if (a.address < 6'h20) begin
-@@ -859,6 +1211,7 @@
+@@ -944,6 +1296,7 @@
                flip_table = table_id;
                flip_lo = cycle + 1;
                flip_hi = cycle + 6 + ACCESS_SLACK;
@@ -436,7 +436,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
              end
            end else begin
              result_code = CODE_BAD_COMMAND;
-@@ -869,10 +1222,6 @@
+@@ -954,10 +1307,6 @@
              flag_contention = 0;
            end
          end
@@ -447,7 +447,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          default: ;
        endcase
      endfunction
-@@ -926,6 +1275,8 @@
+@@ -1011,6 +1360,8 @@
        entry.uncorrectable = 0;
        entry.alt_corrected = 0;
        entry.alt_uncorrectable = 0;
@@ -456,7 +456,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        if (!entry.served) begin
          return;
        end
-@@ -935,6 +1286,7 @@
+@@ -1020,6 +1371,7 @@
            d = decode(mem[bank][entry.row]);
            entry.corrected += d.corrected;
            entry.uncorrectable += d.uncorrectable;
@@ -464,7 +464,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
            if (!entry.hit && !d.uncorrectable && d.key == entry.key && d.action != 0) begin
              entry.hit = 1;
              entry.action = d.action;
-@@ -948,6 +1300,7 @@
+@@ -1033,6 +1385,7 @@
              d = decode(mem[bank][entry.row]);
              entry.alt_corrected += d.corrected;
              entry.alt_uncorrectable += d.uncorrectable;
@@ -472,7 +472,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
              if (!entry.alt_hit && !d.uncorrectable && d.key == entry.key && d.action != 0) begin
                entry.alt_hit = 1;
                entry.alt_action = d.action;
-@@ -955,8 +1308,6 @@
+@@ -1040,8 +1393,6 @@
            end
          end
        end
@@ -481,7 +481,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
      endfunction
  
      // Per-way contents of a lookup's row, for error reports
-@@ -978,8 +1329,8 @@
+@@ -1063,8 +1414,8 @@
  
      // The scoreboard saw a lookup that used the new version of a flipping table
      function void took_alternative(lookup_t entry);
@@ -492,7 +492,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
      endfunction
  
      function lookup_t resolve_lookup(int presented, int table_id, int row, logic [95:0] key, bit served);
-@@ -1057,10 +1408,16 @@
+@@ -1142,10 +1493,16 @@
              clean_hi[b] = n + 1 + 256;
            end
          end
@@ -509,7 +509,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        drain_now = (engine_state == ENGINE_DRAIN) && n >= drain_start;
        drain_table = flip_pending ? flip_table : mig_table;
  
-@@ -1125,6 +1482,7 @@
+@@ -1210,6 +1567,7 @@
            flip_table = mig_table;
            flip_lo = n + 1;
            flip_hi = n + 6;
@@ -517,7 +517,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          end
        end
  
-@@ -1166,7 +1524,7 @@
+@@ -1251,7 +1609,7 @@
          active_slot = desc[u1_entry.table_id][active[u1_entry.table_id]][u1_entry.way];
          inactive_slot = desc[u1_entry.table_id][!active[u1_entry.table_id]][u1_entry.way];
          if (active_slot == NO_BANK && inactive_slot == NO_BANK) begin
@@ -526,7 +526,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
            updates_dropped++;
            u1_leaving = 1;
          end else if (win_count_start < WINDOW_DEPTH) begin
-@@ -1233,7 +1591,7 @@
+@@ -1318,7 +1676,7 @@
          end
        end
        if (contention) begin
@@ -535,7 +535,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          flag_contention = 1;
        end
        foreach (pipe0[i]) begin
-@@ -1268,6 +1626,9 @@
+@@ -1353,6 +1711,9 @@
          execute_access(accesses.pop_front());
        end
  
@@ -545,7 +545,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        // FLIP
        if (flip_pending && n == flip_hi) begin
          do_flip(flip_table);
-@@ -1299,9 +1660,60 @@
+@@ -1384,9 +1745,60 @@
          h0_data = in_header_data;
        end
  
@@ -693,7 +693,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
    endtask
  
    // WORKLOAD
-@@ -1788,13 +1789,19 @@
+@@ -1791,13 +1792,19 @@
            quiet();
            check_counters();
            if (chance(50)) begin
@@ -715,7 +715,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
          7: begin
            if (seed % 2 == 0 && chance(30)) begin
              core_reset(random_range(32, 60));
-@@ -1814,11 +1821,350 @@
+@@ -1817,11 +1824,350 @@
      end
      quiet();
      check_counters();
@@ -1067,7 +1067,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
  
    task automatic run_test();
      case (test_name)
-@@ -1832,6 +2178,7 @@
+@@ -1835,6 +2181,7 @@
        "handover":     test_handover();
        "update_load":  test_update_load();
        "random":       test_random();

@@ -282,6 +282,19 @@ package tre_ref_pkg;
     clear_t       clears [MAX_BANKS];
     int           clears_started;
 
+    // DESCRIPTOR WRITE WAITING FOR ITS RESULT CODE
+    // A write that newly names a bank whose clear may or may not have ended is taken as
+    // accepted, with the state before it kept, until the bench reads the code back.
+    bit           choice_pending;
+    int           choice_cycle;
+    int           choice_table;
+    int           choice_version;
+    logic [3:0]   choice_desc [WAYS];
+    int           choice_clean_lo [MAX_BANKS];
+    int           choice_clean_hi [MAX_BANKS];
+    clear_t       choice_clears [MAX_BANKS];
+    logic [127:0] choice_mem [MAX_BANKS][ROWS];
+
     // REGISTERS
     int          cnt_corrected;
     int          cnt_uncorrectable;
@@ -412,6 +425,7 @@ package tre_ref_pkg;
         clean_hi[b] = 1 << 30;
         clears[b] = '0;
       end
+      choice_pending = 0;
       cnt_corrected = 0;
       cnt_uncorrectable = 0;
       cnt_contention = 0;
@@ -595,6 +609,9 @@ package tre_ref_pkg;
           if (flip_pending) begin
             mask[11:9] = '0;
           end
+          if (choice_pending) begin
+            mask[15:12] = ~(4'(CODE_DONE) ^ 4'(CODE_NOT_CLEAN));
+          end
         end
         REG_MIG_TARGET: value = mig_target;
         REG_FLAGS: value = {15'b0, flag_contention};
@@ -681,16 +698,75 @@ package tre_ref_pkg;
       clears[bank].waiting = 0;
     endfunction
 
+    // Keeps the state that a descriptor write with an open clean guard changes
+    function void keep_choice(int table_id, int version);
+      choice_pending = 1;
+      choice_cycle = cycle;
+      choice_table = table_id;
+      choice_version = version;
+      for (int w = 0; w < WAYS; w++) begin
+        choice_desc[w] = desc[table_id][version][w];
+      end
+      for (int b = 0; b < MAX_BANKS; b++) begin
+        choice_clean_lo[b] = clean_lo[b];
+        choice_clean_hi[b] = clean_hi[b];
+        choice_clears[b] = clears[b];
+        choice_mem[b] = mem[b];
+      end
+    endfunction
+
+    // Takes the result code that the design reported for that write. Code 6 undoes the
+    // write on the banks it named or released; any code but 0 or 6 is refused.
+    function bit settle_choice(int code);
+      logic [3:0] bank;
+      if (!choice_pending) begin
+        return 1;
+      end
+      choice_pending = 0;
+      if (trace) $display("model: cycle %0d descriptor write of cycle %0d settled with code %0d", cycle, choice_cycle, code);
+      if (code == CODE_DONE) begin
+        return 1;
+      end
+      if (code != CODE_NOT_CLEAN) begin
+        return 0;
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        for (int v = 0; v < 2; v++) begin
+          bank = (v == 0) ? choice_desc[w] : desc[choice_table][choice_version][w];
+          if (bank == NO_BANK || int'(bank) >= banks) begin
+            continue;
+          end
+          if (!bank_named(int'(bank)) && !clears[bank].waiting && clean_lo[bank] < (1 << 30)) begin
+            clears_started--;
+          end
+          if (!bank_named(int'(bank))) begin
+            mem[bank] = choice_mem[bank];
+          end
+          clean_lo[bank] = choice_clean_lo[bank];
+          clean_hi[bank] = choice_clean_hi[bank];
+          clears[bank] = choice_clears[bank];
+        end
+      end
+      for (int w = 0; w < WAYS; w++) begin
+        desc[choice_table][choice_version][w] = choice_desc[w];
+      end
+      result_code = CODE_NOT_CLEAN;
+      return 1;
+    endfunction
+
     function bit table_busy(int table_id);
       return (engine_state != ENGINE_IDLE && mig_table == table_id) || (flip_pending && flip_table == table_id);
     endfunction
 
-    // Descriptor write checks in the order of the interface note
-    function int check_desc_write(int table_id, int version, int half, logic [15:0] data);
+    // Descriptor write checks in the order of the interface note. Where the write passes
+    // every check but a newly named bank is in the window in which its clear ends, the
+    // code is 0 or 6, and open_guard is set.
+    function int check_desc_write(int table_id, int version, int half, logic [15:0] data, output bit open_guard);
       logic [3:0] after [WAYS];
       logic [3:0] bank;
       int         count;
       bit         named_before;
+      open_guard = 0;
       if (version == int'(active[table_id])) begin
         return CODE_ACTIVE_VERSION;
       end
@@ -746,8 +822,11 @@ package tre_ref_pkg;
         bank = data[4 * s +: 4];
         if (bank != NO_BANK) begin
           named_before = table_names(table_id, int'(bank));
-          if (!named_before && clean_state(int'(bank)) != 1) begin
+          if (!named_before && clean_state(int'(bank)) == 0) begin
             return CODE_NOT_CLEAN;
+          end
+          if (!named_before && clean_state(int'(bank)) < 0) begin
+            open_guard = 1;
           end
         end
       end
@@ -795,6 +874,7 @@ package tre_ref_pkg;
       int          table_id;
       int          version;
       int          half;
+      bit          open_guard;
       int          code;
       logic [1:0]  command;
       logic [3:0]  previous [WAYS];
@@ -807,8 +887,12 @@ package tre_ref_pkg;
         table_id = int'(a.address[4:2]);
         version = int'(a.address[1]);
         half = int'(a.address[0]);
-        code = check_desc_write(table_id, version, half, a.data);
+        code = check_desc_write(table_id, version, half, a.data, open_guard);
         result_code = code;
+        choice_pending = 0;
+        if (code == CODE_DONE && open_guard) begin
+          keep_choice(table_id, version);
+        end
         if (code == CODE_DONE) begin
           for (int w = 0; w < WAYS; w++) begin
             previous[w] = desc[table_id][version][w];
@@ -829,6 +913,7 @@ package tre_ref_pkg;
       end
       case (a.address)
         REG_COMMAND: begin
+          choice_pending = 0;
           command_value = a.data;
           command = a.data[15:14];
           table_id = int'(a.data[2:0]);

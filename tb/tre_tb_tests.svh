@@ -1654,7 +1654,7 @@
     logic [15:0] data;
     logic [3:0]  bank;
     int          version;
-    bit          uncertain;
+    logic [15:0] value;
     table_id = random_range(0, 7);
     if (model.table_busy(table_id)) begin
       return;
@@ -1675,17 +1675,20 @@
         default: ;
       endcase
       data[4 * s +: 4] = bank;
-      if (bank != 4'hF && int'(bank) < BANKS_IN_BENCH && model.clean_state(int'(bank)) < 0) begin
-        uncertain = 1;
-      end
-    end
-    if (uncertain) begin
-      return;
     end
     update_tables[table_id] = 1'b0;
     wait_table_out_of_path(table_id);
     ring_write(desc_address(table_id, chance(90) ? version : 1 - version, half), data);
-    expect_code(-1, "random descriptor write");
+    ring_read(REG_MIG_STATUS, value);
+
+    // A bank at the end of its clear when the core executes the write gives code 0 or 6
+    if (model.choice_pending) begin
+      $display("tre_tb: descriptor write executed in cycle %0d names a bank that may end its clear there, result code %0d",
+               model.choice_cycle, value[15:12]);
+    end
+    if (!model.settle_choice(int'(value[15:12]))) begin
+      fail($sformatf("random descriptor write: result code %0d, expected 0 or 6 (interface note, section Where requests meet)", value[15:12]));
+    end
   endtask
 
   task automatic random_flip();
