@@ -928,7 +928,11 @@ Where requests meet
        table the usual checks, with src and dst owned by the migrating
        table
    * - descriptor write or command naming a bank being cleared
-     - bank not clean
+     - bank not clean. The checks use the clean mask of the core cycle that
+       executes the access. The end of a clear is only bounded (plan,
+       section Clean banks and the clear engine), so an access executed
+       within those bounds gets either bank not clean or the outcome of the
+       other checks, as if the bank were clean
    * - update resolved to a bank that is then released
      - written before the clear of that bank starts
    * - two register frames back to back to this node

@@ -1403,6 +1403,11 @@ response in every cycle, valid or not. Its runs are:
        counted, the copied error logged at dst), a ring reset alone, and a
        core reset in mid-traffic with a read executed in cycle 1 after it
 
+A random descriptor write that the core executes while a bank it newly names
+may be ending its clear is checked against both outcomes that the interface
+note allows there (done or bank not clean). The model takes the write as done
+and undoes it when ``MIG_STATUS`` then reads bank not clean.
+
 Release 1.1's bench is the patched copy (section Error location register).
 Its reference model predicts ``ERR_LOG`` in every cycle, and predicts the
 counters with the clear rule of the interface note exactly, and every run
