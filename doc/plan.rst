@@ -1425,6 +1425,11 @@ model executed it in that cycle. We do both: the precision keeps the
 simulated clocks at the periods that are signed off, and the counted edges
 keep the plans right for any ratio of the two clocks and any precision.
 
+A random descriptor write that the core executes while a bank it newly names
+may be ending its clear is checked against both outcomes that the interface
+note allows there (done or bank not clean). The model takes the write as done
+and undoes it when ``MIG_STATUS`` then reads bank not clean.
+
 Release 1.1's bench is the patched copy (section Error location register).
 Its reference model predicts ``ERR_LOG`` in every cycle, and predicts the
 counters with the clear rule of the interface note exactly, and every run
