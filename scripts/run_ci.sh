@@ -50,20 +50,25 @@ step_wait() {
     finish "$name" "$status" "${background_start[$name]}"
 }
 
-# FUNCTION AND RELEASE 1.1 BENCH
+# FUNCTION, RELEASE 1.1 AND GRADE BENCH
 # Release 1.0's bench with mutants and coverage, and beside it the patched copy of design,
-# bench and model with the bench runs of its own configuration. Each spends minutes
-# compiling on one core, so the two run side by side, with 7 threads each.
+# bench and model with the bench runs of its own configuration, at 1.0 ns and at the
+# grade's 0.909 ns. Each spends minutes compiling on one core, so the three run side by side.
 step eco_src make eco-src
-step_start bench signoff run signoff/tre.toml -j 7 --out build/signoff/ci_function --only lock,design,bench,mutants,coverage
-step_start eco_bench signoff run signoff/tre_eco.toml -j 7 --out build/signoff/ci_eco_function --only lock,design,bench
+step grade_src make grade-src
+step_start bench signoff run signoff/tre.toml -j 6 --out build/signoff/ci_function --only lock,design,bench,mutants,coverage
+step_start eco_bench signoff run signoff/tre_eco.toml -j 4 --out build/signoff/ci_eco_function --only lock,design,bench
+step_start grade_bench signoff run signoff/tre_1100.toml -j 4 --out build/signoff/ci_grade_function --only lock,design,bench
 step_wait bench
 step_wait eco_bench
+step_wait grade_bench
 
-# BANK COUNTS 7 AND 9
-# Release 1.0's bench, then release 1.1's patched copy with err_log and the bank 8 run
+# BANK COUNTS 7 AND 9, SEED SWEEP
+# Release 1.0's bench, then release 1.1's patched copy with err_log and the bank 8 run, then
+# random seeds 1 to 30 at 7, 8 and 9 banks on both at 1.0 and 0.909 ns
 step banks make banks-test
 step eco_banks make eco-banks-test
+step sweep make bench-sweep
 
 # OWN CHECKS ON BAD INPUTS
 step banks_cases make banks-cases
