@@ -1383,7 +1383,9 @@ response in every cycle, valid or not. Its runs are:
        drain under lookups in every cycle with the flip within its bound
        (seen through an error injected into src), a pending write against
        the clear of a released bank, single writes waiting in the issue
-       window across a FLIP between equal versions
+       window across a FLIP between equal versions. Double writes that
+       reach dst while the copy of their row waits in the copy buffer
+       cancel it there, and the run fails if the model sees no such cancel.
    * - ``+test=update_load``
      - update rate with two tables looked up in every cycle, updates to
        other tables accepted every cycle, the skid buffer with U1 stalled,

@@ -113,7 +113,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
  
      // ENGINE
      int          engine_state;
-@@ -381,6 +447,15 @@
+@@ -382,6 +448,15 @@
        in_header_valid = 0;
        accesses_done = 0;
        last_access_cycle = 0;
@@ -129,7 +129,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        clears_started = 0;
        flips = 0;
        reset_end_cycle = 0;
-@@ -432,6 +507,18 @@
+@@ -434,6 +509,18 @@
        cnt_uncorrectable = 0;
        cnt_contention = 0;
        cnt_dropped = 0;
@@ -148,7 +148,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        flag_contention = 0;
        result_code = 0;
        command_value = 16'h0000;
-@@ -636,11 +723,243 @@
+@@ -638,11 +725,243 @@
          REG_CNT_UNCORRECTABLE: value = 16'(cnt_uncorrectable);
          REG_CNT_CONTENTION: value = 16'(cnt_contention);
          REG_CNT_DROPPED: value = 16'(cnt_dropped);
@@ -392,7 +392,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
      function bit is_counter(logic [5:0] address);
        return address >= REG_CNT_CORRECTED && address <= REG_CNT_DROPPED;
      endfunction
-@@ -880,10 +1199,46 @@
+@@ -882,10 +1201,46 @@
        int          code;
        logic [1:0]  command;
        logic [3:0]  previous [WAYS];
@@ -439,7 +439,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          return;
        end
        if (a.address < 6'h20) begin
-@@ -947,6 +1302,7 @@
+@@ -949,6 +1304,7 @@
                flip_table = table_id;
                flip_lo = cycle + 1;
                flip_hi = cycle + 6 + ACCESS_SLACK;
@@ -447,7 +447,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
              end
            end else begin
              result_code = CODE_BAD_COMMAND;
-@@ -957,10 +1313,6 @@
+@@ -959,10 +1315,6 @@
              flag_contention = 0;
            end
          end
@@ -458,7 +458,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          default: ;
        endcase
      endfunction
-@@ -1014,6 +1366,8 @@
+@@ -1016,6 +1368,8 @@
        entry.uncorrectable = 0;
        entry.alt_corrected = 0;
        entry.alt_uncorrectable = 0;
@@ -467,7 +467,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        if (!entry.served) begin
          return;
        end
-@@ -1023,6 +1377,7 @@
+@@ -1025,6 +1379,7 @@
            d = decode(mem[bank][entry.row]);
            entry.corrected += d.corrected;
            entry.uncorrectable += d.uncorrectable;
@@ -475,7 +475,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
            if (!entry.hit && !d.uncorrectable && d.key == entry.key && d.action != 0) begin
              entry.hit = 1;
              entry.action = d.action;
-@@ -1036,6 +1391,7 @@
+@@ -1038,6 +1393,7 @@
              d = decode(mem[bank][entry.row]);
              entry.alt_corrected += d.corrected;
              entry.alt_uncorrectable += d.uncorrectable;
@@ -483,7 +483,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
              if (!entry.alt_hit && !d.uncorrectable && d.key == entry.key && d.action != 0) begin
                entry.alt_hit = 1;
                entry.alt_action = d.action;
-@@ -1043,8 +1399,6 @@
+@@ -1045,8 +1401,6 @@
            end
          end
        end
@@ -492,7 +492,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
      endfunction
  
      // Per-way contents of a lookup's row, for error reports
-@@ -1066,8 +1420,8 @@
+@@ -1068,8 +1422,8 @@
  
      // The scoreboard saw a lookup that used the new version of a flipping table
      function void took_alternative(lookup_t entry);
@@ -503,7 +503,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
      endfunction
  
      function lookup_t resolve_lookup(int presented, int table_id, int row, logic [95:0] key, bit served);
-@@ -1145,10 +1499,16 @@
+@@ -1147,10 +1501,16 @@
              clean_hi[b] = n + 1 + 256;
            end
          end
@@ -520,7 +520,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        drain_now = (engine_state == ENGINE_DRAIN) && n >= drain_start;
        drain_table = flip_pending ? flip_table : mig_table;
  
-@@ -1213,6 +1573,7 @@
+@@ -1218,6 +1578,7 @@
            flip_table = mig_table;
            flip_lo = n + 1;
            flip_hi = n + 6;
@@ -528,7 +528,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          end
        end
  
-@@ -1254,7 +1615,7 @@
+@@ -1259,7 +1620,7 @@
          active_slot = desc[u1_entry.table_id][active[u1_entry.table_id]][u1_entry.way];
          inactive_slot = desc[u1_entry.table_id][!active[u1_entry.table_id]][u1_entry.way];
          if (active_slot == NO_BANK && inactive_slot == NO_BANK) begin
@@ -537,7 +537,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
            updates_dropped++;
            u1_leaving = 1;
          end else if (win_count_start < WINDOW_DEPTH) begin
-@@ -1321,7 +1682,7 @@
+@@ -1326,7 +1687,7 @@
          end
        end
        if (contention) begin
@@ -546,7 +546,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
          flag_contention = 1;
        end
        foreach (pipe0[i]) begin
-@@ -1356,6 +1717,9 @@
+@@ -1361,6 +1722,9 @@
          execute_access(accesses.pop_front());
        end
  
@@ -556,7 +556,7 @@ diff -ruN a/tb/tre_ref_pkg.sv b/tb/tre_ref_pkg.sv
        // FLIP
        if (flip_pending && n == flip_hi) begin
          do_flip(flip_table);
-@@ -1387,9 +1751,60 @@
+@@ -1392,9 +1756,60 @@
          h0_data = in_header_data;
        end
  
@@ -705,7 +705,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
    endtask
  
    // WORKLOAD
-@@ -1812,13 +1813,19 @@
+@@ -1838,13 +1839,19 @@
            quiet();
            check_counters();
            if (chance(50)) begin
@@ -727,7 +727,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
          7: begin
            if (seed % 2 == 0 && chance(30)) begin
              core_reset(random_range(32, 60));
-@@ -1838,11 +1845,353 @@
+@@ -1864,11 +1871,353 @@
      end
      quiet();
      check_counters();
@@ -1082,7 +1082,7 @@ diff -ruN a/tb/tre_tb_tests.svh b/tb/tre_tb_tests.svh
  
    task automatic run_test();
      case (test_name)
-@@ -1856,6 +2205,7 @@
+@@ -1882,6 +2231,7 @@
        "handover":     test_handover();
        "update_load":  test_update_load();
        "random":       test_random();

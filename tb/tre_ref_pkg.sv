@@ -320,6 +320,7 @@ package tre_ref_pkg;
     int          copy_reads;
     int          copy_writes;
     int          copy_cancels;
+    int          copy_held_cancels;  // cancels after the copy's first write slot
     bit          flip_pending;
     int          flip_table;
     int          flip_lo;
@@ -387,6 +388,7 @@ package tre_ref_pkg;
       copy_reads = 0;
       copy_writes = 0;
       copy_cancels = 0;
+      copy_held_cancels = 0;
       serial = 0;
       updates_written = 0;
       updates_dropped = 0;
@@ -1194,6 +1196,9 @@ package tre_ref_pkg;
             if (copies[i].row == bus_entry.row && copies[i].read_slot < n && !copies[i].cancelled) begin
               copies[i].cancelled = 1;
               copy_cancels++;
+              if (n > copies[i].read_slot + 3) begin
+                copy_held_cancels++;
+              end
             end
           end
         end

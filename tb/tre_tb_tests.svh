@@ -1309,6 +1309,7 @@
     logic [23:0] action;
     int          code;
     int          last_read;
+    int          held_before;
 
     power_on();
     map_table(0, slots_of(0));
@@ -1392,6 +1393,31 @@
       if (fails(model.copy_cancels == 0)) begin
         fail("the update did not meet a copy in flight; the cancel case was not produced");
       end
+    end
+
+    // CANCEL OF A COPY HELD IN THE BUFFER
+    // The source is idle for lead + 6 cycles. Four double writes of the rows read just before
+    // them are accepted so that the first lands about lead slots into the idle run. The first
+    // takes the write slot of the oldest copy in the buffer, and the other three then meet
+    // copies that were read four slots earlier and are still waiting.
+    held_before = model.copy_held_cancels;
+    for (int lead = 3; lead <= 6; lead++) begin
+      last_read = model.pointer;
+      @(core_step_done);
+      frozen_table[0] = -1;
+      for (int step = 0; step < lead + 6; step++) begin
+        if (step == lead - 1) begin
+          for (int r = lead - 4; r < lead; r++) begin
+            push_update(2, 0, last_read + r, random_key(), random_action());
+          end
+        end
+        @(core_step_done);
+      end
+      frozen_table[0] = 2;
+      cycles(10);
+    end
+    if (fails(model.copy_held_cancels == held_before)) begin
+      fail("no double write met a copy waiting in the copy buffer; the cancel after the push was not produced");
     end
     // Double writes to the migrating way take idle cycles of the source. Four of them fill
     // the issue window while the source is looked up in every cycle.
