@@ -400,14 +400,15 @@ Its findings, G1 to G6, and what answers each:
        ``CLEAN`` read's lead, 27 status read cycles), and also fail at
        0.908 and 0.910 ns.
      - high
-     - The bench is locked while the grade is closed, so it is not
-       changed. The three runs stay in the grade's sign-off and are listed
-       as misses, with the cause in the bench's timing and not in the
-       design (the testbench's pending list). The fix belongs to the bench: a finer
-       time precision, cycles counted from the core clock, and the lead
-       and read counts derived from the ratio of the two periods.
-     - Sign-off of ``tre_1100``, bench and gate simulation (the runs
-       record, Speed grade 1.1 GHz)
+     - The bench was mended once the grade was closed. It runs at a
+       precision of 100 fs, at which every clock it drives is exact, and
+       plans each timed ring access from counted clock edges, so the
+       ``CLEAN`` read and the status reads land in the planned core cycle
+       at any ratio of the two clocks (specification, section
+       Verification plan). No check was removed or loosened.
+     - Sign-off of ``tre_1100``, bench, gate simulation, coverage and
+       mutants; ``make bench-sweep`` at 0.909 and 0.953 ns (the runs
+       record, Testbench at any core period)
    * - G2
      - The stage budget at 0.909 ns left out the 5% OCV: about 760 ps of
        logic and wire, not 800, so the L6 estimate of 670 ps keeps about

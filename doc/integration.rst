@@ -194,7 +194,7 @@ fast one, and from ``ring_clk`` 63 to 65 ps and 37 to 41 ps (flow clock
 report of the grade's layout), about as in release 1.1 on ``clk`` (221 to
 249 ps and 142 to 165 ps). The top's tree must allow for it.
 
-Power on the testbench's workload is 131.6 mW at the grade's clock, with
+Power on the testbench's workload is 131.7 mW at the grade's clock, with
 each SRAM taken as 4.4 mW, against 119.4 mW for release 1.0. The block's
 own static drop is 0.81% (5.67 mV, on VSS; 0.47% on VDD) with every M9
 strap held at the rail. That is over the 0.5% that release 1.0 kept for
@@ -216,8 +216,6 @@ chains. The grade's chains are stitched afresh: 1,068 or 1,069 flops on
 ``scan_in[4]``, and 76), so a shift takes 1,069 cycles. The pipe sees no
 other change from the spares.
 
-Not signed off: the locked testbench fails three of its runs at 0.909 ns
-for reasons in its own timing (runs record, Speed grade 1.1 GHz), so the
-grade's bench, gate simulation, coverage and mutant checks are open. The
-layout's timing, electrical, drop, DRC, LVS, equivalence and frozen pin
-checks pass.
+The grade is signed off as release 2.0 (runs record, Speed grade 1.1 GHz,
+section Release 2.0). Its bench runs at exactly 0.909 ns, and its
+functional figures at the pins are those of release 1.1.

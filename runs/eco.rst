@@ -222,8 +222,10 @@ Not checked or not run
   inactive version the design changed and the model did not.
 - The fix belongs to the bench: check the guard again just before the
   write, or leave out of the random writes any released bank that is not
-  surely clean. The random MIGRATE has the same guard. The bench is locked,
-  so nothing was changed. Bank 8 plays no part (clean and unowned
+  surely clean. The random MIGRATE has the same guard. The bench was locked
+  at the time, so nothing was changed then. The descriptor write was mended
+  later (runs record, Testbench at any core period); the random MIGRATE was
+  not. Bank 8 plays no part (clean and unowned
   throughout), and neither does the ``ERR_LOG`` logic. The ninth bank and
   the patched random test only change the random stream, which is why
   release 1.0's seed 7 is another run.

@@ -179,7 +179,7 @@ fast corner`_.
      - 0
      - 0
      - 5,940
-   * - release 2.0, clean checkout (`Speed grade 1.1 GHz`_)
+   * - 1.1 GHz grade, release run of run 4 on 41b897d (`Speed grade 1.1 GHz`_)
      - GDS
      - 39,293
      - +32.1
@@ -188,6 +188,15 @@ fast corner`_.
      - 0
      - 0
      - 5,940
+   * - 1.1 GHz grade, run 5: spare flops, release run on 347cd5a (`Speed grade 1.1 GHz`_)
+     - GDS
+     - 38,901
+     - +40.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 5,930
 
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst
@@ -205,3 +214,4 @@ fast corner`_.
 .. include:: hold_gap.rst
 .. include:: tre_1100_profile.rst
 .. include:: tre_1100.rst
+.. include:: bench_timing.rst

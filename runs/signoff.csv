@@ -17,7 +17,7 @@ tre,setup_slack_ns,0.067069
 tre,synth_cells,28985
 tre,timed_endpoints,33466
 tre,wire_length_um,508347
-tre_1100,bench_cycles,7627
+tre_1100,bench_cycles,7636
 tre_1100,bench_lookup_latency_cycles,7
 tre_1100,bench_lookup_latency_spread_cycles,0
 tre_1100,bench_lookups_per_kcycle,2000
@@ -30,7 +30,7 @@ tre_1100,exceptions,8
 tre_1100,hold_slack_ns,0.007149
 tre_1100,max_delays_ns,0.909
 tre_1100,period_ns,0.909
-tre_1100,power_mw,131.564
+tre_1100,power_mw,131.659
 tre_1100,setup_slack_ns,0.040885
 tre_1100,synth_cells,29063
 tre_1100,timed_endpoints,33810

@@ -321,10 +321,10 @@ bench is not changed while it is locked.
 What failed or went unchecked
 -----------------------------
 
-- Bench, gate simulation, coverage and mutants of the grade are open,
-  for the cause above. Coverage and mutants of the same RTL and bench at
-  1.0 ns are release 1.1's (98.5% of lines, 98.0% of branches, 29 of 30
-  and 20 of 20 mutants).
+- Bench, gate simulation, coverage and mutants of the grade stayed open
+  for the cause above until the bench was mended (runs record, Testbench
+  at any core period). They pass in the release run of section Release
+  2.0.
 - No attempt changed the clock tree, the Vt settings or the floorplan:
   synthesis at the grade's period closed setup, so the later levers of the
   plan were not tried.
@@ -344,9 +344,48 @@ What failed or went unchecked
 Release 2.0
 -----------
 
-Release 2.0 is commit 347cd5a, run 5's flow. We made a clean checkout of
-it beside the project's own, with an empty build folder, and ran ``make
-signoff THREADS=8 SIGNOFF_ARGS=--record`` there. It took 79 min 49 s and
+Release 2.0 is commit 92221bd: run 5's flow with the bench mended for any
+core period (runs record, Testbench at any core period). We made a clean
+checkout of it beside the project's own, with an empty build folder, and
+ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` there. It took 89 min
+17 s and exited 0. It rebuilt release 1.0 and release 1.1 to their released
+DEFs byte for byte, and the grade to run 5's DEF (digests f54e6650,
+1dae1d0d and 5640d1b5). The sign-off command ran on the three
+configurations in turn::
+
+    SIGNOFF PASS tre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tre_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       4 of 4 items passed, 113 s
+    PASS  slack        36 of 36 items passed, 148 s
+    PASS  power        4 of 4 items passed, 1216 s
+    PASS  bench        16 of 16 items passed, 1261 s
+    PASS  coverage     3 of 3 items passed, 1288 s
+    PASS  ir           2 of 2 items passed, 1327 s
+    PASS  gatesim      24 of 24 items passed, 1354 s
+    PASS  drc          3 of 3 items passed, 1414 s
+    PASS  mutants      2 of 2 items passed, 1462 s
+    SIGNOFF PASS tre_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The grade's coverage is 98.5% of lines and 98.0% of branches, and the
+mutant check catches 29 of 30 and 20 of 20, all with the bench at 0.909
+ns. The survivor is the ``engine_table`` mutant that release 1.1 leaves
+too (specification, section Verification plan). Releases 1.0 and 1.1 keep
+their figures at 1.0 ns: 98.4% and 97.9%, 29 of 30 and 19 of 20; 98.5% and
+98.0%, 29 of 30 and 20 of 20. The layout figures are run 5's. Of the
+grade's recorded figures only two moved, because the clock of the
+workload run is now exactly 0.909 ns: ``bench_cycles`` from 7,627 to 7,636
+and power from 131.564 to 131.659 mW. ``runs/signoff.csv`` was renewed
+with them; no figure of releases 1.0 and 1.1 moved. The project's own
+checks of the three layouts passed in the same run, as in the run below
+(scan shift through every chain, four-state outputs, no withdrawn macro,
+29, 29 and 41 view checks).
+
+The release run before it, on commit 347cd5a (run 5's flow with the bench
+as it was locked), is kept below.
+
+We made a clean checkout of 347cd5a beside the project's own, with an
+empty build folder, and ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` there. It took 79 min 49 s and
 exited 0. It rebuilt release 1.0 and release 1.1 to their released DEFs
 byte for byte, and laid the grade out from synthesis to the same DEF as
 run 5 (the same digest, and the same picture). The sign-off command ran on
