@@ -197,6 +197,15 @@ fast corner`_.
      - 0
      - 0
      - 5,930
+   * - release 2.0 on 92221bd, bench mended (`Testbench at any core period`_)
+     - GDS
+     - 38,901
+     - +40.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 5,930
 
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst

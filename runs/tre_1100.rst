@@ -380,6 +380,12 @@ checks of the three layouts passed in the same run, as in the run below
 (scan shift through every chain, four-state outputs, no withdrawn macro,
 29, 29 and 41 view checks).
 
+``signoff run signoff/tre_1100.toml -j 8 --release --out
+build/signoff/tre_1100_release`` on the same build took 28 min 41 s::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tre_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The release run before it, on commit 347cd5a (run 5's flow with the bench
 as it was locked), is kept below.
 
