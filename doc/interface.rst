@@ -680,8 +680,9 @@ to them, or to read-only registers, are ignored.
    * - 0x27
      - ``CONFIG``
      - r
-     - BANKS
-     - 3:0 number of banks
+     - BANKS, plus 0x0010 in release 2.1
+     - 3:0 number of banks; 7:4 revision, 0 in releases 1.0, 1.1 and 2.0
+       and 1 in release 2.1 (section Error location register); 15:8 read 0
    * - 0x28
      - ``CNT_CORRECTED``
      - rw
@@ -706,8 +707,8 @@ to them, or to read-only registers, are ignored.
      - ``ERR_LOG``
      - rw
      - 0x0000
-     - release 1.1 only (section Error location register): 15 valid, 14
-       more, 11:8 bank, 7:0 row of the first uncorrectable error; 13:12
+     - release 1.1 and later (section Error location register): 15 valid,
+       14 more, 11:8 bank, 7:0 row of the first uncorrectable error; 13:12
        read 0. A write of any value clears it. Release 1.0 reads 0 here.
 
 The four counters are 16 bits wide and stop at 0xFFFF. A write of any value
@@ -754,7 +755,9 @@ there, like any unlisted address.
    * - 14
      - more
      - a further uncorrectable error arrived while valid was 1, or several
-       banks reported one in the cycle that was logged
+       banks reported one in the cycle that was logged; in release 2.1 a
+       further error counts only at another bank or row (section Release
+       2.1: more names another location)
    * - 13:12
      - (none)
      - read 0
@@ -774,8 +777,9 @@ there, like any unlisted address.
 - While valid is 0, the first cycle with an error loads valid 1, the bank
   and the row. When several banks report an error in that cycle, the
   lowest-numbered bank is logged with its row, and more is set.
-- While valid is 1, later errors change nothing but more, which they set.
-  Bank and row stay those of the first error.
+- While valid is 1, later errors change nothing but more, which they set
+  (in release 2.1, only those at another location: section Release 2.1:
+  more names another location). Bank and row stay those of the first error.
 - A write of any value, executed in core cycle a, clears the register at
   the end of a. An error in that same cycle a is kept: the register ends
   the cycle holding that error as the first after the clear (valid 1, more
@@ -795,9 +799,12 @@ error between those accesses is in one and not the other. When valid is 1,
 it reads the descriptors to find the table and way whose active version
 names the logged bank, rewrites that entry through the update port, waits
 until the write has been made (plan section Update path), and then clears
-``ERR_LOG``. More does not tell a second damaged row from the logged row
-read again, so a row that keeps being looked up sets more until it is
-rewritten.
+``ERR_LOG``. In releases 1.1 and 2.0, more does not tell a second damaged
+row from the logged row read again, so a row that keeps being looked up sets
+more until it is rewritten. In release 2.1 it does: more set means that an error was
+seen at some other location, which may need the same procedure after this
+one (a way that a MIGRATE moved reports its damaged row at the dst bank,
+another location).
 
 - The bank is the bank that the lookup read. A MIGRATE copies codewords
   with their errors, so if the way moved after the error was logged, the
@@ -812,7 +819,84 @@ rewritten.
   from ``ERR_LOG``, as its count is from a repeated counter clear. It is
   logged again at its row's next lookup.
 - Release 1.0 reads 0 at 0x2C, the same as an empty log in 1.1. ``CONFIG``
-  does not tell the releases apart.
+  does not tell releases 1.0, 1.1 and 2.0 apart: all three read revision 0
+  in bits 7:4. Release 2.1 reads revision 1 there.
+
+Release 2.1: more names another location
+----------------------------------------
+
+Release 2.1 changes one rule of ``ERR_LOG``: while valid is 1, an
+uncorrectable error of a later cycle sets more only when it is at a bank or
+a row other than the logged one, or when several banks report one in that
+cycle. A lookup that reads the logged row of the logged bank again, alone
+in its cycle, leaves more as it is. The location of an error is the bank
+that the lookup read and the row it read there, as logged; all four bits of
+the bank field and all eight of the row are compared. Everything else is as
+in release 1.1: the event cycle (t+6, so more changes at the end of t+6 and
+reads changed from t+7), the first cycle's rule (several banks: lowest bank
+logged, more set), the clear, the clear-and-error cycle, core reset and ring
+reset. Software tells release 2.1 from the others by ``CONFIG`` bits 7:4,
+which read 1 (the register reads 0x0018 at eight banks, 0x0017 at seven and
+0x0019 at nine).
+
+Outcome of an event cycle e, with valid 1 and no clearing write executed in
+e, where L is the logged bank and row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - errors reported in cycle e
+     - release 2.1: more at the end of e
+     - releases 1.1 and 2.0
+   * - none
+     - unchanged
+     - unchanged
+   * - one bank, at L (the logged row read again)
+     - unchanged
+     - set
+   * - one bank, the logged bank at another row
+     - set
+     - set
+   * - one bank, another bank at the logged row
+     - set
+     - set
+   * - one bank, another bank and another row
+     - set
+     - set
+   * - several banks, one of them at L
+     - set
+     - set
+   * - several banks, none at L
+     - set
+     - set
+
+Where the rules meet:
+
+- Clear in the cycle of a repeat. A clearing write executed in cycle e
+  clears the register at the end of e, and an error of e is kept as the
+  first after the clear, as in release 1.1. So an error at L in e ends with
+  valid 1, bank and row L, and more 0 (more 1 if several banks reported one
+  in e). The comparison with L plays no part in that cycle.
+- Repeat in the first cycle after a clear. A write executed in cycle a
+  leaves valid 0 from a+1. An error at the old L in a+1 is then a first
+  error: valid 1, bank and row L, more 0 unless several banks reported one.
+  If an error was kept in a (the clear-and-error cycle), that error is L,
+  and an error at L again in a+1 leaves more 0.
+- Several banks, one at L. More is set, whatever the other banks are.
+- First cycle. While valid is 0 nothing is compared: the first cycle with
+  an error logs the lowest bank with its row, and more is 1 exactly when
+  several banks reported one.
+- Core reset. Valid, more, bank and row read 0 from the first cycle after
+  the reset; the first later error is a first error. A read of ``ERR_LOG``
+  executed in cycle 1 after a core reset returns 0x0000, and one of
+  ``CONFIG`` returns the revision with the bank count.
+- Ring reset alone. ``ERR_LOG`` keeps its value and goes on logging by the
+  rule above.
+- ``BANKS`` 7 and 9. The rule is the same; the bank field holds every bank
+  number (0 to 6, or 0 to 8), and the compared bank is all four bits.
+- A MIGRATE that moves the logged row's way makes the row's next error an
+  error at the dst bank: another bank, so more is set.
 
 Result codes
 ------------
