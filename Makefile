@@ -376,17 +376,20 @@ equiv-final: $(STAMPS)/final.done
 # withdrawn macro in the final netlist and GDS, and the hand-off views read against the
 # layout. Each check runs even when an earlier one failed, and any failure fails the target.
 SIGNOFF_CHECKS ?= scan-test xcheck withdrawn-final views-read eco-scan-test eco-xcheck eco-withdrawn eco-views-read \
-                  grade-scan-test grade-xcheck grade-withdrawn-final grade-views-read
+                  grade-scan-test grade-xcheck grade-withdrawn-final grade-views-read \
+                  grade-eco-scan-test grade-eco-xcheck grade-eco-withdrawn grade-eco-views-read grade-spare-eco-cases
 SIGNOFF_ARGS   ?=
 
 .PHONY: signoff withdrawn-final
 signoff:
-	rm -rf $(FLOW_BUILD) $(PLATFORM_COPY) $(VIEWS) $(ECO_BUILD) $(GRADE_BUILD)
-	$(MAKE) --no-print-directory gds views picture reports eco-gds eco-views eco-picture grade-gds grade-views grade-picture
+	rm -rf $(FLOW_BUILD) $(PLATFORM_COPY) $(VIEWS) $(ECO_BUILD) $(GRADE_BUILD) $(GRADE_ECO_BUILD)
+	$(MAKE) --no-print-directory gds views picture reports eco-gds eco-views eco-picture grade-gds grade-views grade-picture \
+	    grade-eco-synth grade-spare-eco-gds grade-eco-views grade-eco-picture grade-eco-paths
 	@failed=0; \
 	signoff run signoff/tre.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/tre_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/tre_1100.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/tre_1100_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; failed=1; }; \
@@ -413,10 +416,15 @@ eco-src: $(ECO_DESIGN)
 $(STAMPS)/eco_src.sum: FORCE
 	$(call digest,eco_src,$(ECO_INPUTS))
 
+# A copy of design, bench and models in $(1) with the patches $(2) applied in order
+define patched_copy
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl tb model design.json $(1)/
+	for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+endef
+
 $(ECO_DESIGN): $(STAMPS)/eco_src.sum
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.new
 	mv $@.new $@
 
@@ -484,11 +492,16 @@ runs/tre_eco_layout.png: $(STAMPS)/eco_final.done flow/picture.py
 	$(call def_cells,$(ECO_RESULTS)/6_final.def) > $(ECO_BUILD)/eco_layout_cells.txt
 	comm -13 $(ECO_BUILD)/released_cells.txt $(ECO_BUILD)/eco_layout_cells.txt > $(ECO_ADDED)
 	@echo "eco-picture: $$(wc -l < $(ECO_ADDED)) added cells marked"
-	DEF_FILE=$(ECO_RESULTS)/6_final.def MACRO_NAME=fakeram_256x64 IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 MARK_FILE=$(ECO_ADDED) \
+	$(call marked_picture,$(ECO_RESULTS)/6_final.def,$(ECO_ADDED),$(ECO_BUILD)/picture.log)
+
+# The picture of a DEF $(1) with the cells named in $(2) marked, its log in $(3)
+define marked_picture
+	DEF_FILE=$(1) MACRO_NAME=fakeram_256x64 IMAGE_FILE=$@ IMAGE_RESOLUTION=0.3 MARK_FILE=$(2) \
 	    LEF_FILES="$(PLATFORM_COPY)/lef/fakeram_256x64.lef $(wildcard $(PLATFORM_COPY)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
-	    klayout -zz -r flow/picture.py > $(ECO_BUILD)/picture.log 2>&1 || { grep -v 'Invalid via' $(ECO_BUILD)/picture.log | tail -20; exit 1; }
-	@test -f $@ || { echo "picture: no image written, see $(ECO_BUILD)/picture.log"; exit 1; }
+	    klayout -zz -r flow/picture.py > $(3) 2>&1 || { grep -v 'Invalid via' $(3) | tail -20; exit 1; }
+	@test -f $@ || { echo "picture: no image written, see $(3)"; exit 1; }
 	@test $$(stat -c %s $@) -lt 204800 || { echo "picture: $@ is over 200 kB"; exit 1; }
+endef
 
 # RELEASE 1.1 CHECKS
 # The project's own checks of the ECO layout, as for release 1.0's: scan shift through
@@ -650,7 +663,8 @@ GRADE_SETTINGS  = FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) FLOW_CONF
                   CONGESTION_PICTURE=runs/tre_1100_congestion.png VIEW_MODES="func shift" VIEW_REFERENCE_LEF=build/views/tre.lef \
                   FLOORPLAN_HOOKS="flow/tre_1100_grid.tcl flow/spares.tcl"
 GRADE_TARGETS  := synth floorplan sram-supply place cts grt route final gds drop ci-place equiv equiv-final \
-                  views views-read scan-test xcheck withdrawn-final hold-report picture congestion-picture spare-trial
+                  views views-read scan-test xcheck withdrawn-final hold-report picture congestion-picture spare-trial \
+                  spare-eco-nets spare-eco-plan spare-eco spare-eco-final spare-eco-gds spare-eco-cases
 
 .PHONY: grade-src $(addprefix grade-,$(GRADE_TARGETS))
 grade-src: $(GRADE_DESIGN)
@@ -703,7 +717,7 @@ SPARE_TRIAL_RESULTS = $(SPARE_TRIAL_FLOW)/results
 .PHONY: spare-trial
 spare-trial: $(STAMPS)/spare_trial.done
 $(STAMPS)/spare_trial.sum: $(STAMPS)/final.done FORCE
-	$(call digest,spare_trial,$(BASE)/6_final.odb $(BASE)/6_final.sdc flow/spare_trial.tcl flow/grt_prepare.tcl \
+	$(call digest,spare_trial,$(BASE)/6_final.odb $(BASE)/6_final.sdc flow/spare_trial.tcl flow/route_markers.tcl flow/grt_prepare.tcl \
 	    $(CONFIG_FILES) flow/final_prepare.tcl flow/final_report.tcl flow/clock_report.tcl flow/stage_report.tcl \
 	    flow/write_def.tcl tools/tools.mk)
 
@@ -730,3 +744,185 @@ SPARES_ODB ?= $(GRADE_FLOW)/results/2_3_floorplan_tapcell.odb
 spares-cases: THREADS = 4
 spares-cases:
 	SPARES_PNR='$(run_pnr)' SPARES_ODB=$(SPARES_ODB) sh tests/cases/spares/run.sh
+
+# RELEASE 2.1 SOURCES
+# Release 2.0 with one functional change, made on its routed layout by wires and spare cells
+# alone: ERR_LOG's more bit names another location, and CONFIG reads revision 1. The patches
+# of release 2.1 apply, after release 1.1's, to a copy of the design, bench and models; the
+# copy's description is the grade's, and its synthesis, with the grade's settings in a flow
+# folder of its own, is the netlist that equivalence compares the changed layout with.
+GRADE_ECO_BUILD   := build/tre_1100_eco
+GRADE_ECO_SRC     := $(GRADE_ECO_BUILD)/src
+GRADE_ECO_COPY    := $(GRADE_ECO_BUILD)/copy.json
+GRADE_ECO_DESIGN  := $(GRADE_ECO_BUILD)/design.json
+GRADE_ECO_FLOW    := $(GRADE_ECO_BUILD)/flow
+GRADE_ECO_PATCHES := $(ECO_PATCHES) eco/rtl_2_1.patch eco/bench_2_1.patch
+GRADE_ECO_INPUTS   = design.json $(sort $(wildcard rtl/* tb/* model/*.sv)) $(GRADE_ECO_PATCHES) \
+                     scripts/eco_design.py scripts/grade_design.py
+
+.PHONY: grade-eco-src grade-eco-synth
+grade-eco-src: $(GRADE_ECO_DESIGN)
+$(STAMPS)/grade_eco_src.sum: FORCE
+	$(call digest,grade_eco_src,$(GRADE_ECO_INPUTS))
+
+$(GRADE_ECO_DESIGN): $(STAMPS)/grade_eco_src.sum
+	$(call patched_copy,$(GRADE_ECO_SRC),$(GRADE_ECO_PATCHES))
+	python3 scripts/eco_design.py $(GRADE_ECO_SRC)/design.json $(GRADE_ECO_SRC) > $(GRADE_ECO_COPY)
+	python3 scripts/grade_design.py $(GRADE_ECO_COPY) --period-ns 0.909 --flow-config flow/tre_1100.mk \
+	    --flow-sdc constraints/tre_1100_flow.sdc > $@.new
+	mv $@.new $@
+
+grade-eco-synth: $(GRADE_ECO_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_SETTINGS) FLOW_BUILD=$(GRADE_ECO_FLOW) DESIGN_JSON=$(GRADE_ECO_DESIGN) synth
+
+# RELEASE 2.1 SPARE-CELL ECO
+# scripts/eco_nets.py finds the nets of the grade's final netlist that the gates of
+# flow/err_log_eco.gates read, and simulates the change against the next state that the
+# interface note gives. flow/spare_eco.tcl then makes the change on a copy of the grade's
+# final database: with ECO_MODE=estimate it times the new paths on placement parasitics and
+# stops (the plan), with ECO_MODE=route it routes the touched nets and saves the database,
+# and the stock final and GDS steps run on it in release 2.1's flow folder. Each target
+# runs with the grade's settings (make grade-spare-eco-gds).
+SPARE_ECO_FLOW    := $(GRADE_ECO_FLOW)
+SPARE_ECO_RESULTS := $(SPARE_ECO_FLOW)/results
+SPARE_ECO_PLAN    := $(GRADE_ECO_BUILD)/plan
+SPARE_ECO_NETS    := $(GRADE_ECO_BUILD)/eco_nets.tcl
+SPARE_ECO_GATES   := flow/err_log_eco.gates
+SPARE_ECO_SCRIPTS := flow/spare_eco.tcl flow/route_markers.tcl flow/grt_prepare.tcl flow/hold_options.tcl $(CONFIG_FILES) \
+                     flow/final_prepare.tcl flow/final_report.tcl flow/clock_report.tcl flow/stage_report.tcl flow/write_def.tcl
+
+.PHONY: spare-eco-nets spare-eco-plan spare-eco spare-eco-final spare-eco-gds spare-eco-cases
+spare-eco-nets: $(SPARE_ECO_NETS)
+$(STAMPS)/spare_eco_nets.sum: $(STAMPS)/final.done FORCE
+	$(call digest,spare_eco_nets,$(BASE)/6_final.v $(SPARE_ECO_GATES) scripts/eco_nets.py scripts/netlist_cone.py)
+
+$(SPARE_ECO_NETS): $(STAMPS)/spare_eco_nets.sum
+	@mkdir -p $(@D)
+	python3 scripts/eco_nets.py --netlist $(BASE)/6_final.v --lib-dir $(PLATFORM_COPY)/lib/NLDM \
+	    --gates $(SPARE_ECO_GATES) --out $@.new
+	mv $@.new $@
+
+# The bad-input cases of the net finder: broken copies of the gate list must be refused
+spare-eco-cases: $(STAMPS)/final.done
+	SPARE_ECO_NETLIST=$(BASE)/6_final.v SPARE_ECO_LIB_DIR=$(PLATFORM_COPY)/lib/NLDM sh tests/cases/spare_eco/run.sh
+
+define spare_eco_start
+	rm -rf $(1) && mkdir -p $(1)/results
+	cp $(BASE)/6_final.odb $(1)/results/5_0_eco_start.odb
+	cp $(BASE)/6_final.sdc $(1)/results/5_0_eco_start.sdc
+endef
+
+spare-eco-plan: $(SPARE_ECO_NETS)
+	$(call spare_eco_start,$(SPARE_ECO_PLAN))
+	$(call run_orfs,spare_eco_plan,$(SPARE_ECO_PLAN)) run RUN_SCRIPT=$(ROOT)/flow/spare_eco.tcl RUN_LOG_NAME_STEM=5_spare_eco_plan \
+	    ECO_MODE=estimate ECO_NETS=$(ROOT)/$(SPARE_ECO_NETS) ECO_GATES=$(ROOT)/$(SPARE_ECO_GATES) \
+	    > $(SPARE_ECO_PLAN)/plan.log 2>&1 || { tail -30 $(SPARE_ECO_PLAN)/plan.log; exit 1; }
+	@cat $(SPARE_ECO_PLAN)/reports/spare_eco_estimate.txt
+
+spare-eco: $(STAMPS)/spare_eco.done
+$(STAMPS)/spare_eco.sum: $(SPARE_ECO_NETS) FORCE
+	$(call digest,spare_eco,$(BASE)/6_final.odb $(BASE)/6_final.sdc $(SPARE_ECO_NETS) $(SPARE_ECO_GATES) $(SPARE_ECO_SCRIPTS) tools/tools.mk)
+
+$(STAMPS)/spare_eco.done: $(STAMPS)/spare_eco.sum
+	rm -f $(SPARE_ECO_RESULTS)/5_* $(SPARE_ECO_RESULTS)/6_* $(STAMPS)/spare_eco_final.done $(STAMPS)/spare_eco_gds.done
+	mkdir -p $(SPARE_ECO_RESULTS)
+	cp $(BASE)/6_final.odb $(SPARE_ECO_RESULTS)/5_0_eco_start.odb
+	cp $(BASE)/6_final.sdc $(SPARE_ECO_RESULTS)/5_0_eco_start.sdc
+	$(call run_orfs,spare_eco,$(SPARE_ECO_FLOW)) run RUN_SCRIPT=$(ROOT)/flow/spare_eco.tcl RUN_LOG_NAME_STEM=5_spare_eco \
+	    ECO_MODE=route ECO_NETS=$(ROOT)/$(SPARE_ECO_NETS) ECO_GATES=$(ROOT)/$(SPARE_ECO_GATES) \
+	    > $(SPARE_ECO_FLOW)/spare_eco.log 2>&1 || { tail -30 $(SPARE_ECO_FLOW)/spare_eco.log; exit 1; }
+	$(call write_defs,$(SPARE_ECO_RESULTS)/5_route.odb)
+	@cat $(SPARE_ECO_FLOW)/reports/spare_eco_route.txt
+	@touch $@
+
+spare-eco-final: $(STAMPS)/spare_eco_final.done
+$(STAMPS)/spare_eco_final.done: $(STAMPS)/spare_eco.done
+	rm -f $(SPARE_ECO_RESULTS)/6_*
+	$(call run_orfs,spare_eco,$(SPARE_ECO_FLOW)) do-finish > $(SPARE_ECO_FLOW)/finish.log 2>&1 \
+	    || { tail -30 $(SPARE_ECO_FLOW)/finish.log; exit 1; }
+	@cat $(SPARE_ECO_FLOW)/reports/6_final_clock.txt $(SPARE_ECO_FLOW)/reports/6_final_summary.txt
+	@touch $@
+
+spare-eco-gds: $(STAMPS)/spare_eco_gds.done
+$(STAMPS)/spare_eco_gds.done: $(STAMPS)/spare_eco_final.done
+	rm -f $(SPARE_ECO_RESULTS)/6_final.gds $(SPARE_ECO_RESULTS)/6_1_merged.gds
+	$(call run_orfs,spare_eco,$(SPARE_ECO_FLOW)) do-gds > $(SPARE_ECO_FLOW)/gds.log 2>&1 \
+	    || { tail -30 $(SPARE_ECO_FLOW)/gds.log; exit 1; }
+	@ls -l $(SPARE_ECO_RESULTS)/6_final.gds
+	@touch $@
+
+# RELEASE 2.1 PICTURE AND CHECKS
+# The layout as the grade's picture, with the spares that the ECO used marked, and the
+# project's own checks of release 2.1: scan shift through release 2.0's chains, the
+# four-state check of the patched RTL and the changed netlist, the withdrawn macro, and the
+# hand-off views written and read, with the abstract compared with release 2.0's.
+GRADE_ECO_VIEWS   := $(GRADE_ECO_BUILD)/views
+GRADE_ECO_USED    := $(GRADE_ECO_BUILD)/used_spares.txt
+GRADE_ECO_PICTURE := runs/tre_1100_eco_layout.png
+GRADE_ECO_CHECKS   = DFT_NETLIST=$(SPARE_ECO_RESULTS)/6_final.v
+GRADE_ECO_VIEW_SETTINGS = VIEWS=$(GRADE_ECO_VIEWS) VIEW_RESULTS=$(SPARE_ECO_RESULTS) \
+                          VIEW_STAMP=$(GRADE_FLOW)/stamps/spare_eco_gds.done VIEW_REFERENCE_LEF=$(GRADE_BUILD)/views/tre.lef
+
+.PHONY: grade-eco-picture grade-eco-views grade-eco-views-read grade-eco-scan-test grade-eco-xcheck grade-eco-withdrawn
+grade-eco-picture: $(GRADE_ECO_PICTURE)
+$(GRADE_ECO_PICTURE): $(GRADE_FLOW)/stamps/spare_eco_final.done flow/picture.py
+	sed -n 's/^[a-z0-9_]* *[a-z0-9]* *\(spare_[a-z0-9_]*\) .*/\1/p' $(SPARE_ECO_FLOW)/reports/spare_eco_route.txt > $(GRADE_ECO_USED)
+	@test -s $(GRADE_ECO_USED) || { echo "grade-eco-picture: no used spare in the ECO report"; exit 1; }
+	@echo "grade-eco-picture: $$(wc -l < $(GRADE_ECO_USED)) used spares marked"
+	$(call marked_picture,$(SPARE_ECO_RESULTS)/6_final.def,$(GRADE_ECO_USED),$(GRADE_ECO_BUILD)/picture.log)
+
+grade-eco-views: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_SETTINGS) $(GRADE_ECO_VIEW_SETTINGS) views
+
+grade-eco-views-read: grade-eco-views
+	$(MAKE) --no-print-directory $(GRADE_SETTINGS) $(GRADE_ECO_VIEW_SETTINGS) views-read
+
+grade-eco-scan-test: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_SETTINGS) $(GRADE_ECO_CHECKS) SCAN_OUT=$(DFT_BUILD)/tre_1100_eco_scan scan-test
+
+grade-eco-xcheck: $(GRADE_ECO_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_SETTINGS) $(GRADE_ECO_CHECKS) DESIGN_JSON=$(GRADE_ECO_DESIGN) \
+	    XCHECK_OUT=$(DFT_BUILD)/tre_1100_eco_xcheck xcheck
+
+grade-eco-withdrawn:
+	python3 scripts/check_withdrawn.py $(SPARE_ECO_RESULTS)/6_final.v $(SPARE_ECO_RESULTS)/6_final.gds
+
+# PATHS OF RELEASE 2.1
+# Each net that the ECO made, and each existing net that it touched, timed on the final
+# layout at SS for setup and at FF for hold, one corner a session, against the plan's
+# estimate; the existing nets also on release 2.0's layout, for their loss
+# (make grade-eco-paths)
+GRADE_ECO_PATHS   := $(GRADE_ECO_BUILD)/paths
+GRADE_ECO_TOUCHED := $(SPARE_ECO_FLOW)/reports/spare_eco_touched.txt
+
+.PHONY: grade-eco-paths
+grade-eco-paths: $(GRADE_FLOW)/stamps/spare_eco_final.done
+	@mkdir -p $(GRADE_ECO_PATHS)
+	$(call eco_paths,func,max,SS,$(SLOW_LIBS),setup,$(SPARE_ECO_RESULTS),release 2.1)
+	$(call eco_paths,func,min,FF,$(FAST_LIBS),hold,$(SPARE_ECO_RESULTS),release 2.1)
+	$(call eco_paths,shift,max,SS,$(SLOW_LIBS),setup,$(SPARE_ECO_RESULTS),release 2.1)
+	$(call eco_paths,shift,min,FF,$(FAST_LIBS),hold,$(SPARE_ECO_RESULTS),release 2.1)
+	$(call eco_paths,func,max,SS,$(SLOW_LIBS),setup,$(GRADE_FLOW)/results,release 2.0)
+	$(call eco_paths,func,min,FF,$(FAST_LIBS),hold,$(GRADE_FLOW)/results,release 2.0)
+
+define eco_paths
+	LIB_FILES="$(4)" ODB_FILE=$(6)/6_final.odb SPEF_FILE=$(6)/6_final.spef NETS_FILE=$(GRADE_ECO_TOUCHED) \
+	    SDC_FILE=constraints/tre_1100_$(1).sdc CHECK=$(2) PATHS_LABEL="$(7), $(1), $(3)" \
+	    REPORT_FILE=$(GRADE_ECO_PATHS)/$(subst .,_,$(lastword $(7)))_$(1)_$(5).txt \
+	    $(run_pnr) flow/spare_eco_paths.tcl > $(GRADE_ECO_PATHS)/$(subst .,_,$(lastword $(7)))_$(1)_$(5).log 2>&1 \
+	    || { tail -20 $(GRADE_ECO_PATHS)/$(subst .,_,$(lastword $(7)))_$(1)_$(5).log; exit 1; }
+	@echo "$(7), $(1) $(5): $$(grep -c '^  ' $(GRADE_ECO_PATHS)/$(subst .,_,$(lastword $(7)))_$(1)_$(5).txt) nets timed"
+endef
+
+# RELEASE 2.1 AT BANK COUNTS 7, 8 AND 9
+# The patched copy's bench at the grade's period, with the ERR_LOG runs at each count:
+# err_log_more at 7, 8 and 9, and err_log, which migrates a way into bank 7, at 8 and 9.
+GRADE_ECO_BANKS_RUN = BANKS_SOURCE=$(GRADE_ECO_SRC) BANKS_OUT=$(GRADE_ECO_BUILD)/banks BANKS_SIMULATE='$(SIM_FOUR_STATE)' \
+                      BANKS_PERIOD_NS=0.909 tests/banks/run.sh
+
+.PHONY: grade-eco-banks-test
+grade-eco-banks-test: $(GRADE_ECO_DESIGN)
+	@status=0; \
+	BANKS_MORE_RUNS='+test=err_log_more' $(GRADE_ECO_BANKS_RUN) 7 || status=1; \
+	BANKS_MORE_RUNS='+test=err_log;+test=err_log_more' $(GRADE_ECO_BANKS_RUN) 8 9 || status=1; \
+	exit $$status

@@ -1714,3 +1714,411 @@ releases' benches and at 0.953 ns, a period with no whole ratio to any ring
 period (``make bench-sweep``). Release 1.1's patched bench also runs at
 ``BANKS`` 7 and 9 (``make eco-banks-test``), with an error in bank 8
 logged and read back at 9 banks.
+
+
+Release 2.1 metal-only change
+=============================
+
+Release 2.1 is release 2.0 with the ``ERR_LOG`` rule of the interface note
+(section Release 2.1: more names another location) and ``CONFIG`` revision
+1, made on release 2.0's routed database by wires and spare cells alone.
+The base layers, the clock tree, the pins and the outline of release 2.0
+stay, and releases 1.0, 1.1 and 2.0 still build byte for byte. The RTL of
+release 2.0 is not touched: a patch in ``eco/`` applies after release 1.1's
+to a copy, and the copy's synthesis at the grade's settings is the netlist
+that equivalence compares the changed layout with (``make
+grade-eco-synth``).
+
+Function in the RTL
+-------------------
+
+In ``tre_err_log`` the branch that sets more while valid is 1 takes the
+comparison as one more term: an error sets more when several banks report
+one, or when the lowest bank in error differs from the logged bank in any
+of the four bits, or its row differs from the logged row in any of the
+eight. The take and clear branches stay ahead of it, so the first cycle,
+the clear, the clear-and-error cycle and both resets keep release 1.1's
+rules. ``tre_regs`` returns ``{8'h00, REVISION, BANKS}`` at ``CONFIG`` with
+``REVISION`` 1 in the package.
+
+The same next state in gates
+----------------------------
+
+Synthesis of release 2.0 left no net that carries the lowest bank's row or
+port: the row registers' next state selects the row, take and clear in one
+cone. So the change builds the comparison from nets that do exist, and
+masks the released next state of more with it:
+
+    more_next' = more_next & (more | several | bank differs | row differs)
+
+The mask can only turn a 1 into a 0, and only where the released next
+state is 1 and more is 0. Reset and a clear without an error end in 0, and
+take ends in several, which the mask holds; so the mask acts only where an
+error arrives while valid is 1 and no clear is executed, and there it is
+the RTL's rule. The comparison then matters only when a single bank
+reports, so the lowest bank is that bank and its row is the row of its
+lookup port.
+
+- The lookup port of the bank in error is the OR over the banks of error
+  and L5 port, from the banks' error flags (an OR2 of each bank's QNs that
+  release 2.0 already has) and the L5 port registers. Four OA22 take the
+  banks in pairs.
+- Each row bit is an AO22 that selects port 0's or port 1's L5 row register
+  by that port, and an XOR2 with the logged row bit.
+- The bank bits 2:0 of the lowest bank in error exist as nets for one bank
+  in error; each goes through an XOR2 with the logged bank bit. The top bit
+  is always 0 at eight banks, so the logged bank's top bit is taken alone.
+- NOR2 and NAND2 gates gather the eight row bits; an OA22 and an AO21 apply
+  the mask in front of the more register's D.
+- ``CONFIG`` bit 4 is an AO21 in front of read data bit 4's D: access
+  strobe and address 0x27, decoded from the two decodes of address bits
+  1:0 and 5:2 that release 2.0 already has, through an OA21 with one input
+  on the cluster's low tie.
+
+``scripts/eco_nets.py`` finds each of these nets by simulating the cone in
+front of the ``ERR_LOG`` and read data registers from 8,192 random states,
+a third of them with one bank in error at the logged bank and a row at most
+one bit off. A net is taken where it equals the reference on every state
+(for the bank bits, every state with one bank in error). It then simulates
+the gate list on the same states against the next state written from the
+interface note, and writes the net map only when all agree (514 of them
+repeat the logged row with more 0). A quarter of the states that repeat the
+logged bank set the bank field's top bit, which eight banks never log but
+equivalence compares register by register. Broken copies of the gate list
+(a wrong row bit, swapped port polarities, a wrong tie, the top bank bit
+left out, ``CONFIG`` on any address, an undriven signal) and a missing
+netlist are refused (``make grade-spare-eco-cases``). That is the plan's own check; sign-off's
+equivalence proves the layout.
+
+Gates and spares
+----------------
+
+The change needs 44 gates: 11 XOR2, 8 AO22, 5 OA22, 7 NAND2, 7 NOR2, 4 OA21
+and 2 AO21, and no inverter or buffer. The XOR2 sets the count of
+clusters, since each cluster has one, so the change uses 11 of the 47
+clusters. The sources lie in two places: the banks' error flags and L5 port
+registers at about x 100 um, y 76 to 87 um in the spine, and the row and
+``ERR_LOG`` registers at x 122 to 142 um, y 81 to 91 um. The eight row bits
+take the eight clusters nearest the row registers (``spine_middle_5``,
+``_6``, ``_7``, ``_1``, ``_2``, ``_3``, ``bank6_0`` and ``spine_east_3``),
+the port logic the middle clusters next to the error flags, and the three
+bank bits, which have over 170 ps to spare, the next three clusters. The
+port and its complement each load four row clusters on each side, so each
+side has its own pair, and the OR comes from an OA21x2. ``CONFIG``'s two
+gates sit in ``spine_east_3`` beside the read data register and the
+address decodes.
+
+``flow/err_log_eco.gates`` lists every gate with its function, cluster and
+connections, and ``flow/spare_eco.tcl`` makes the change on a copy of the
+final database: it checks that each named spare is free, moves its inputs
+from the ties to the nets, gives its output a new net and moves the more
+register's D and read data bit 4's D to theirs. With ``ECO_MODE=estimate``
+it stops there and times each new net on placement parasitics (``make
+grade-spare-eco-plan``). The table gives that estimate, made before the
+first routed run, with the distance from each spare to the mean place of
+the pins it connects. The ECO's goals come from it: no cell added, removed,
+moved or resized, and at most 120 nets routed again. The edit touches 116
+nets (44 new ones and 72 existing ones that gain or lose a load, 18 tie
+nets among them); the detailed router may move a neighbour's wire to clear
+a marker of its own, which the first routed run did for three nets, so the
+goal leaves four for that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 30 11 17 17
+
+   * - gate
+     - function
+     - spare
+     - from its pins (um)
+     - setup slack at SS (ps)
+     - hold slack at FF (ps)
+   * - ``port01_n``
+     - oa22
+     - ``spare_spine_middle_1_oa22``
+     - 22.6
+     - 138.3
+     - 174.0
+   * - ``port23_n``
+     - oa22
+     - ``spare_spine_middle_2_oa22``
+     - 24.2
+     - 131.8
+     - 169.9
+   * - ``port45_n``
+     - oa22
+     - ``spare_spine_middle_5_oa22``
+     - 6.0
+     - 171.4
+     - 157.9
+   * - ``port67_n``
+     - oa22
+     - ``spare_spine_middle_6_oa22``
+     - 14.8
+     - 162.6
+     - 168.3
+   * - ``port_low``
+     - nand2
+     - ``spare_spine_middle_2_nand2``
+     - 19.6
+     - 131.8
+     - 169.9
+   * - ``port_high``
+     - nand2
+     - ``spare_spine_middle_5_nand2``
+     - 24.4
+     - 162.6
+     - 157.9
+   * - ``port_west``
+     - oa21
+     - ``spare_spine_middle_6_oa21``
+     - 21.9
+     - 180.7
+     - 165.9
+   * - ``port_n_west``
+     - nor2
+     - ``spare_spine_middle_6_nor2``
+     - 22.9
+     - 144.3
+     - 162.5
+   * - ``port_east``
+     - oa21
+     - ``spare_spine_middle_7_oa21``
+     - 12.2
+     - 171.1
+     - 160.5
+   * - ``port_n_east``
+     - nor2
+     - ``spare_spine_middle_7_nor2``
+     - 11.7
+     - 131.8
+     - 157.9
+   * - ``row_n_0``
+     - ao22
+     - ``spare_spine_middle_6_ao22``
+     - 5.7
+     - 144.3
+     - 111.8
+   * - ``row_n_1``
+     - ao22
+     - ``spare_spine_middle_5_ao22``
+     - 22.1
+     - 185.7
+     - 110.9
+   * - ``row_n_2``
+     - ao22
+     - ``spare_spine_middle_2_ao22``
+     - 24.9
+     - 177.1
+     - 114.9
+   * - ``row_n_3``
+     - ao22
+     - ``spare_spine_middle_1_ao22``
+     - 39.2
+     - 146.0
+     - 136.2
+   * - ``row_n_4``
+     - ao22
+     - ``spare_spine_middle_7_ao22``
+     - 5.1
+     - 166.4
+     - 100.9
+   * - ``row_n_5``
+     - ao22
+     - ``spare_spine_middle_3_ao22``
+     - 24.5
+     - 197.1
+     - 104.4
+   * - ``row_n_6``
+     - ao22
+     - ``spare_bank6_0_ao22``
+     - 19.9
+     - 193.6
+     - 100.7
+   * - ``row_n_7``
+     - ao22
+     - ``spare_spine_east_3_ao22``
+     - 22.1
+     - 131.8
+     - 127.8
+   * - ``diff_0``
+     - xor2
+     - ``spare_spine_middle_6_xor2``
+     - 12.2
+     - 144.3
+     - 111.8
+   * - ``diff_1``
+     - xor2
+     - ``spare_spine_middle_5_xor2``
+     - 11.9
+     - 185.7
+     - 104.2
+   * - ``diff_2``
+     - xor2
+     - ``spare_spine_middle_2_xor2``
+     - 13.0
+     - 177.1
+     - 106.2
+   * - ``diff_3``
+     - xor2
+     - ``spare_spine_middle_1_xor2``
+     - 26.0
+     - 146.0
+     - 135.6
+   * - ``diff_4``
+     - xor2
+     - ``spare_spine_middle_7_xor2``
+     - 12.3
+     - 166.4
+     - 97.3
+   * - ``diff_5``
+     - xor2
+     - ``spare_spine_middle_3_xor2``
+     - 11.6
+     - 197.1
+     - 95.1
+   * - ``diff_6``
+     - xor2
+     - ``spare_bank6_0_xor2``
+     - 10.1
+     - 193.6
+     - 91.0
+   * - ``diff_7``
+     - xor2
+     - ``spare_spine_east_3_xor2``
+     - 25.9
+     - 131.8
+     - 123.3
+   * - ``same_13``
+     - nor2
+     - ``spare_spine_middle_5_nor2``
+     - 15.2
+     - 146.0
+     - 104.2
+   * - ``same_02``
+     - nor2
+     - ``spare_spine_middle_2_nor2``
+     - 17.0
+     - 144.3
+     - 106.2
+   * - ``same_45``
+     - nor2
+     - ``spare_spine_middle_3_nor2``
+     - 17.0
+     - 166.4
+     - 95.1
+   * - ``same_67``
+     - nor2
+     - ``spare_bank6_0_nor2``
+     - 25.1
+     - 131.8
+     - 91.0
+   * - ``row_low``
+     - nand2
+     - ``spare_spine_middle_6_nand2``
+     - 8.5
+     - 144.3
+     - 104.2
+   * - ``row_high``
+     - nand2
+     - ``spare_spine_middle_7_nand2``
+     - 2.0
+     - 131.8
+     - 91.0
+   * - ``bank_same_0``
+     - xor2
+     - ``spare_bank2_1_xor2``
+     - 40.5
+     - 174.6
+     - 131.6
+   * - ``bank_same_1``
+     - xor2
+     - ``spare_spine_east_0_xor2``
+     - 42.5
+     - 186.7
+     - 116.7
+   * - ``bank_same_2``
+     - xor2
+     - ``spare_bank6_1_xor2``
+     - 45.1
+     - 212.5
+     - 138.3
+   * - ``bank_low``
+     - nand2
+     - ``spare_spine_middle_3_nand2``
+     - 13.4
+     - 174.6
+     - 116.7
+   * - ``bank_high``
+     - nand2
+     - ``spare_bank6_0_nand2``
+     - 22.1
+     - 212.5
+     - 113.8
+   * - ``bank_equal``
+     - nor2
+     - ``spare_spine_east_3_nor2``
+     - 16.5
+     - 174.6
+     - 113.8
+   * - ``quiet``
+     - oa21
+     - ``spare_spine_middle_3_oa21``
+     - 27.7
+     - 154.9
+     - 99.9
+   * - ``other``
+     - nand2
+     - ``spare_spine_east_3_nand2``
+     - 22.0
+     - 154.9
+     - 99.9
+   * - ``row_set``
+     - oa22
+     - ``spare_spine_middle_7_oa22``
+     - 6.7
+     - 131.8
+     - 91.0
+   * - ``more``
+     - ao21
+     - ``spare_spine_middle_7_ao21``
+     - 4.9
+     - 131.8
+     - 91.0
+   * - ``config_sel``
+     - oa21
+     - ``spare_spine_east_3_oa21``
+     - 6.8
+     - 527.8
+     - unconstrained
+   * - ``config_4``
+     - ao21
+     - ``spare_spine_east_3_ao21``
+     - 13.6
+     - 173.2
+     - 69.5
+
+The slowest new path starts at a bank's uncorrectable flag and passes the
+error flag, the port logic, a row mux, an XOR2 and the gathering gates to
+the more register: 131.8 ps of setup slack at SS in the estimate. The
+released path into more's D keeps its own logic and gains the OA22 and
+AO21; the worst path through those two gates has the same 131.8 ps. Hold has 69.5 ps or more at FF, so no hold buffer
+is needed. ``CONFIG``'s select starts at the ring-clock address register,
+whose path to the read data register is timed only as the bounded crossing
+(no hold check). Wires add at most about 50 um to a net, as the spare
+cluster grid promises (section Spare cells).
+
+Routing and checks
+------------------
+
+Only the touched nets lose their wires. The global router runs
+incrementally on them and the detailed router routes them on M2 to M7;
+nothing else moves, the fill stays, and the stock final and GDS steps run
+on the result in release 2.1's flow folder (``make grade-spare-eco-gds``).
+Sign-off runs on ``signoff/tre_1100_eco.toml``: the grade's locked limits,
+the patched copy's bench at 0.909 ns, and a frozen check against release
+2.0's DEF that keeps ports, pins, pin order, outline, base layers and the
+clock tree. No spare flop is used, so every scan chain is release 2.0's.
+The project's own checks (scan shift through every chain, the four-state
+check, the withdrawn macro and the hand-off views read against release
+2.0's abstract) run on the layout as for the other releases.

@@ -87,14 +87,8 @@ note "edit: $spare_name/A on [$net getName], $spare_name/Y drives [$buffered get
 
 # ROUTE
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-set markers 0
-if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
-    set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-    foreach line [split [read $file] "\n"] {
-        if {[string match "violation type:*" $line]} { incr markers }
-    }
-    close $file
-}
+source [file join [file dirname [info script]] route_markers.tcl]
+set markers [route_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
 note "route: [$net getName], [$buffered getName] and [$tie_net getName] routed again, $markers routing markers"
 close $report
 if {$markers} { utl::error FLW 1024 "spare trial: $markers routing markers" }
