@@ -177,12 +177,15 @@ def on_track(tracks, center):
 
 
 # NETLIST
+TIE_CELL = re.compile(r"TIE(HI|LO)x\d+_ASAP7_75t_(L|R|SL)$")
+
+
 def read_netlist(path):
     text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", read_text(path), flags=re.S)
     modules = re.findall(r"\bmodule\s+(\S+?)\s*[(;]", text)
     if len(modules) != 1:
         raise Unreadable(f"{path}: {len(modules)} modules, expected the flat top alone")
-    ports, nets, instances = {}, set(), {}
+    ports, nets, instances, connections = {}, set(), {}, {}
     for statement in text.split(";"):
         statement = statement.strip()
         head = statement.split(None, 1)[0] if statement else ""
@@ -206,7 +209,9 @@ def read_netlist(path):
                 continue
             raise Unreadable(f"{path}: cannot read the statement '{statement[:80]}'")
         instances[plain(match.group(2))] = match.group(1)
-    return {"module": modules[0], "ports": ports, "nets": nets, "instances": instances}
+        connections[plain(match.group(2))] = [plain(net.strip()) for net in
+                                              re.findall(r"\.\w+\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", statement)]
+    return {"module": modules[0], "ports": ports, "nets": nets, "instances": instances, "connections": connections}
 
 
 # SPEF
@@ -726,10 +731,18 @@ def check_one_run(report, views, design, netlist, run_def, spef, gds, results):
     unknown = [name for name in spef["names"] if name not in known]
     mapped = set(spef["names"])
     missing_instances = [name for name in netlist["instances"] if name not in mapped]
+    # A tie cell whose net has no load, such as a spare cluster's tie after a metal-only ECO
+    # took its last gate, has no net for the SPEF to hold. Any other missing instance fails.
+    uses = collections.Counter(net for nets in netlist["connections"].values() for net in nets)
+    unloaded = [name for name in missing_instances if TIE_CELL.match(netlist["instances"][name])
+                and netlist["connections"][name]
+                and all(uses[net] == 1 and net not in netlist["ports"] for net in netlist["connections"][name])]
+    missing_instances = [name for name in missing_instances if name not in unloaded]
     report.check(not unknown and not missing_instances,
                  f"SPEF: {spef['dnets']} nets, {len(spef['names'])} mapped names, every name a net or instance of the "
-                 f"netlist, every netlist instance mapped",
-                 [f"{name}: not in the netlist" for name in unknown] + [f"{name}: not in the SPEF" for name in missing_instances])
+                 f"netlist, every netlist instance mapped" + (f" but {len(unloaded)} tie cells with no load" if unloaded else ""),
+                 [f"{name}: not in the netlist" for name in unknown] + [f"{name}: not in the SPEF" for name in missing_instances]
+                 + [f"{name}: tie cell with no load, no SPEF net" for name in unloaded])
 
     # GDS references of the top against the DEF components
     references = gds["references"].get(design, collections.Counter())

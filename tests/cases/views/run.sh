@@ -90,6 +90,16 @@ expect no_hold 1 "lookup0_key[0]: no hold_rising arc to clk"
 edited slower_block read/port_timing_slow.txt
 expect slower_block 1 "largest difference 5.00 ps"
 
+# A loaded tie cell left out of the SPEF fails; only a tie cell with no load may be missing
+tie=$(sed -n 's/^ *TIE\(HI\|LO\)x[0-9]*_ASAP7_75t_[A-Z]* *\([^ ]*\) .*/\2/p' "$views/tre.v" | head -n 1)
+copy_views tie_dropped "$views"
+rm "$work/tie_dropped/views/tre.spef"
+# The SPEF escapes the dots, brackets and dollar signs of a name
+spef_name=$(printf '%s' "${tie#\\}" | sed 's/[].[$]/\\&/g')
+SPEF_NAME=$spef_name awk '!($1 ~ /^\*[0-9]+$/ && $2 == ENVIRON["SPEF_NAME"])' "$views/tre.spef" > "$work/tie_dropped/views/tre.spef"
+cmp -s "$views/tre.spef" "$work/tie_dropped/views/tre.spef" && { echo "FAIL: tie_dropped: $tie is not in the SPEF name map"; exit 1; }
+expect tie_dropped 1 "${tie#\\}: not in the SPEF"
+
 copy_views no_spef "$views"
 rm "$work/no_spef/views/tre.spef"
 expect no_spef 2 "cannot read the views"
