@@ -50,24 +50,31 @@ step_wait() {
     finish "$name" "$status" "${background_start[$name]}"
 }
 
-# FUNCTION, RELEASE 1.1 AND GRADE BENCH
-# Release 1.0's bench with mutants and coverage, and beside it the patched copy of design,
-# bench and model with the bench runs of its own configuration, at 1.0 ns and at the
-# grade's 0.909 ns. Each spends minutes compiling on one core, so the three run side by side.
+# FUNCTION, RELEASE 1.1, GRADE AND RELEASE 2.1 BENCH
+# Release 1.0's bench with mutants and coverage, and beside it the patched copies of design,
+# bench and model with the bench runs of their own configurations: release 1.1's at 1.0 ns,
+# and the grade's and release 2.1's at 0.909 ns. Each spends minutes compiling on one core,
+# so the four run side by side.
 step eco_src make eco-src
 step grade_src make grade-src
-step_start bench signoff run signoff/tre.toml -j 6 --out build/signoff/ci_function --only lock,design,bench,mutants,coverage
-step_start eco_bench signoff run signoff/tre_eco.toml -j 4 --out build/signoff/ci_eco_function --only lock,design,bench
-step_start grade_bench signoff run signoff/tre_1100.toml -j 4 --out build/signoff/ci_grade_function --only lock,design,bench
+step grade_eco_src make grade-eco-src
+step_start bench signoff run signoff/tre.toml -j 5 --out build/signoff/ci_function --only lock,design,bench,mutants,coverage
+step_start eco_bench signoff run signoff/tre_eco.toml -j 3 --out build/signoff/ci_eco_function --only lock,design,bench
+step_start grade_bench signoff run signoff/tre_1100.toml -j 3 --out build/signoff/ci_grade_function --only lock,design,bench
+step_start grade_eco_bench signoff run signoff/tre_1100_eco.toml -j 3 --out build/signoff/ci_grade_eco_function \
+    --only lock,design,bench
 step_wait bench
 step_wait eco_bench
 step_wait grade_bench
+step_wait grade_eco_bench
 
 # BANK COUNTS 7 AND 9, SEED SWEEP
-# Release 1.0's bench, then release 1.1's patched copy with err_log and the bank 8 run, then
-# random seeds 1 to 30 at 7, 8 and 9 banks on both at 1.0 and 0.909 ns
+# Release 1.0's bench, then release 1.1's patched copy with err_log and the bank 8 run,
+# release 2.1's at 0.909 ns with its ERR_LOG runs at 7, 8 and 9 banks, then random seeds 1
+# to 30 at 7, 8 and 9 banks on releases 1.0 and 1.1 at 1.0 and 0.909 ns
 step banks make banks-test
 step eco_banks make eco-banks-test
+step grade_eco_banks make grade-eco-banks-test
 step sweep make bench-sweep
 
 # OWN CHECKS ON BAD INPUTS
@@ -96,6 +103,14 @@ step grade_floorplan python3 scripts/check_floorplan.py --def build/tre_1100/flo
 step grade_withdrawn python3 scripts/check_withdrawn.py build/tre_1100/flow/results/1_synth.v build/tre_1100/flow/tre_global_place.def
 step grade_equiv make grade-equiv
 step grade_early signoff run signoff/tre_1100.toml -j 8 --out build/signoff/ci_grade_early --early build/tre_1100/flow/tre_global_place.def
+
+# RELEASE 2.1 SYNTHESIS
+# The patched copy synthesized with the grade's settings, the netlist that equivalence
+# compares the changed layout with, and its constraints held to the limits. The change
+# itself needs release 2.0's routed layout, which only make signoff builds.
+step grade_eco_synth make grade-eco-synth
+step grade_eco_early signoff run signoff/tre_1100_eco.toml -j 8 --out build/signoff/ci_grade_eco_early \
+    --early build/tre_1100_eco/flow/results/1_synth.v
 
 echo "ci: ${failed_steps[*]:-nothing} failed"
 echo "$passed passed, $failed failed"
