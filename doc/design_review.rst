@@ -351,15 +351,19 @@ out of the log, and the clear rule consistent between ``ERR_LOG`` and
      - More cannot tell a second damaged row from the logged row read
        again.
      - low
-     - Kept. The interface note gives the procedure (rewrite, wait for the
-       write, then clear) and says so.
-     - Not tested.
+     - Kept in releases 1.1 and 2.0. Closed in release 2.1, in which more
+       counts only an error at another bank or row (interface note,
+       section Release 2.1: more names another location), made by spare
+       cells on release 2.0's layout.
+     - Release 2.1's ``err_log_more`` run at 0.909 ns and at ``BANKS`` 7,
+       8 and 9, and its sign-off (``signoff/tre_1100_eco.toml``)
    * - E11
      - Release 1.0 reads 0 at 0x2C, the same as an empty log.
      - low
-     - Kept. The interface note says that ``CONFIG`` does not tell the
-       releases apart.
-     - Not tested.
+     - Kept for releases 1.0, 1.1 and 2.0, which all read revision 0 in
+       ``CONFIG``. Release 2.1 reads revision 1 in ``CONFIG`` bits 7:4, so
+       software tells it from the others.
+     - The ``CONFIG`` checks of release 2.1's bench and its sign-off
 
 
 
@@ -455,3 +459,90 @@ Its findings, G1 to G6, and what answers each:
        further, whatever its flow figure.
      - ``signoff run --only slack,electrical`` on each grade layout (runs
        record)
+
+
+Release 2.1 review
+==================
+
+The metal-only change of release 2.1 (plan, section Release 2.1 metal-only
+change) was reviewed by one reviewer with no part in it, who read the
+requirements, the plan, the interface note, the RTL patch, the gate list,
+the scripts that find the nets and make the edit, and the estimate and
+routed timing. The review looked for faults between the parts: the
+compared bank and row against the logged ones in the same cycle, the
+clear, both resets, several banks, ``BANKS`` 7 and 9, the timing of the
+new wires and scan. It worked the gate mask by hand through reset, take,
+clear and an error with more 0 and 1, checked the found nets over all
+65,536 combinations of the banks' valid and uncorrectable flags, ran the
+net finder with three more seeds, traced the row pipeline against the
+banks' L3 address, and ran a unit bench of ``tre_err_log`` at 7, 8 and 9
+banks, which failed once on the release 1.1 rule. It found the mask, the
+cycle alignment, ``CONFIG`` (0x0017, 0x0018, 0x0019, and 0x0018 in the
+first cycle after a core reset) and the scan claim sound. It did not run
+sign-off, equivalence, the crossing check or DRC. Its findings, R1 to R5,
+and what answers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - decision
+     - covered by
+   * - R1
+     - The copy had no release 2.1 bench: the build took the bench patch
+       only if present, and release 1.1's bench failed six of twelve runs
+       on the patched RTL (``CONFIG`` 0x0018 against 0x0008, and more left
+       0 where the old model set it). ``err_log`` has no case that reads
+       the logged row again, so it passes under both rules.
+     - high
+     - The bench patch of release 2.1 gives the model the new rule and the
+       revision, and a directed run, ``err_log_more``, checks every row of
+       the interface note's outcome table and each case where the rules
+       meet. The build names the patch, so a missing one fails it.
+     - Release 2.1's bench in sign-off and in CI, ``make
+       grade-eco-banks-test`` at 7, 8 and 9 banks
+   * - R2
+     - Each bank's L5 port register and error flag now also drives an
+       OA22 15 to 25 um away, with no buffer. The L6 merge paths from the
+       port registers lose 14 to 41 ps in the router's timing (worst 37.4
+       to 10.8 ps at SS), and only paths through the new nets were timed.
+     - medium
+     - Kept: the paths meet, and sign-off's setup slack went from 40.9 to
+       34.0 ps. A buffer on each of the 16 taps would need 16 spare
+       buffers beside the L5 registers, where two clusters hold one each.
+       The path report now times every touched net on both layouts.
+     - ``make grade-eco-paths`` (runs record, Release 2.1), sign-off slack
+   * - R3
+     - The path report's design-wide worst line read the constraints
+       before the clock tree was marked built, so port budgets counted
+       from the ideal edge (-132 ps at ``header_out_valid``).
+     - medium
+     - The report marks the tree built before reading the constraints,
+       and leaves the design-wide figure to sign-off.
+     - ``make grade-eco-paths``
+   * - R4
+     - The edit counted new nets that later gates read among the existing
+       touched nets (114 existing, 158 to route, where 72 and 116 are
+       right), and the goal allowed 200 rerouted nets against a plan of
+       158. The router also moved three neighbouring nets.
+     - low
+     - Counts corrected; the goal is 120, the 116 touched nets and four for
+       the router's own repairs.
+     - The frozen check's figure (119 nets rerouted)
+   * - R5
+     - Wording: the outcome table did not say which release its column
+       gives; "more set means another location needs the procedure"
+       overstates it after a MIGRATE; the plan's mask paragraph read as if
+       the mask were exact only with an error; the ECO script's header
+       still described a nearest-spare search. ``rtl/files.f`` of the copy
+       lacks ``tre_err_log.sv`` (since release 1.1), and the port
+       constraints source the sign-off command's SDC helper from its
+       install path.
+     - low
+     - Documents and the script header corrected. The copy's scripts take
+       the RTL list from the design description, not ``files.f``; the SDC
+       helper is sourced as the sign-off command documents it.
+     - Not tested; wording.
