@@ -176,15 +176,15 @@ for a core clock of 1.1 GHz (0.909 ns). For the pipe:
 Port budgets at 1.1 GHz keep their share of the core cycle, counted from
 the mean clock arrival at the block's registers as before:
 
-=========================  ==============  ================  =================
-interface                  clock           input budget      output budget
-=========================  ==============  ================  =================
-lookup and result (west)   ``clk``         364 ps            410 ps
-update (east)              ``clk``         500 ps            410 ps
-header bus (south, north)  ``clk``         455 ps            455 ps
-register ring (east)       ``ring_clk``    4 ns              4 ns
-scan chains (east)         of the chain    40% of the period 40% of the period
-=========================  ==============  ================  =================
+=========================  ==============  =================  =================
+interface                  clock           input budget       output budget
+=========================  ==============  =================  =================
+lookup and result (west)   ``clk``         364 ps             410 ps
+update (east)              ``clk``         500 ps             410 ps
+header bus (south, north)  ``clk``         455 ps             455 ps
+register ring (east)       ``ring_clk``    4 ns               4 ns
+scan chains (east)         of the chain    40% of the period  40% of the period
+=========================  ==============  =================  =================
 
 The view reader timed 20 ports of every interface on the grade's layout
 at both corners in the functional mode (24 with the scan ports in shift),
@@ -219,3 +219,30 @@ other change from the spares.
 The grade is signed off as release 2.0 (runs record, Speed grade 1.1 GHz,
 section Release 2.0). Its bench runs at exactly 0.909 ns, and its
 functional figures at the pins are those of release 1.1.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 with two changes that software sees, made by
+wires and spare cells on release 2.0's layout. The pipe sees none: the
+ports, pins and pin order, the abstract, the timing views' interface
+budgets, the clock tree and the scan chains are release 2.0's (the views
+read compares the abstract with release 2.0's and passes), and the block
+keeps the 1.1 GHz grade's limits. Its power on the workload is 131.667 mW
+against release 2.0's 131.659 mW, both sign-off estimates from one run
+(runs record, Release 2.1 metal-only ECO, section Release run).
+
+- ``CONFIG`` reads revision 1 in bits 7:4: 0x0018 at eight banks, where
+  releases 1.0, 1.1 and 2.0 read 0x0008. Software that finds revision 0
+  must take ``ERR_LOG``'s more bit by release 1.1's rule.
+- ``ERR_LOG``'s more bit counts only an error at another bank or row, or
+  several banks in one cycle (interface note, section Release 2.1: more
+  names another location). A row that keeps being looked up no longer
+  sets more, so software that has rewritten the logged entry and sees more
+  set knows that another location reported an error, and reads the
+  counter and the next log after its clear to find it. Valid, bank, row,
+  the clear and both resets behave as in release 1.1.
+
+Of the 423 spare gates, release 2.1 uses 44 in 11 clusters; 379 gates and
+all 48 spare flops remain for later changes. Five high tie cells whose
+last gate was used drive nothing and have no net in the parasitics.

@@ -2102,11 +2102,22 @@ The slowest new path starts at a bank's uncorrectable flag and passes the
 error flag, the port logic, a row mux, an XOR2 and the gathering gates to
 the more register: 131.8 ps of setup slack at SS in the estimate. The
 released path into more's D keeps its own logic and gains the OA22 and
-AO21; the worst path through those two gates has the same 131.8 ps. Hold has 69.5 ps or more at FF, so no hold buffer
-is needed. ``CONFIG``'s select starts at the ring-clock address register,
-whose path to the read data register is timed only as the bounded crossing
-(no hold check). Wires add at most about 50 um to a net, as the spare
-cluster grid promises (section Spare cells).
+AO21; the worst path through those two gates has the same 131.8 ps. Hold
+has 69.5 ps or more at FF, so no hold buffer is needed. ``CONFIG``'s
+select starts at the ring-clock address register, whose path to the read
+data register is timed only as the bounded crossing (no hold check).
+
+Wire: the 44 new nets add about 880 um, the half-perimeter of each net's
+pins at the places of release 2.0's DEF (20 um on average, 74 um for the
+port pair of the east side), and the 55 branches from existing nets about
+1,480 um, each measured from the nearest pin of its net (27 um on average).
+The longest branches, 71 and 74 um, take the lowest bank's bits to the
+bank XOR2 in ``bank2_1`` and ``spine_east_0``, whose paths have over 170
+ps to spare. So a fix through spares here is longer than the 50 um that
+the cluster grid promises for one gate beside its net (section Spare
+cells), because one function needs eleven clusters. The layout of the
+release run has 2,417 um more wire than release 2.0's (runs record,
+Release 2.1 metal-only ECO, section Release run).
 
 Routing and checks
 ------------------

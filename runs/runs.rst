@@ -206,6 +206,15 @@ fast corner`_.
      - 0
      - 0
      - 5,930
+   * - release 2.1 on 6e21d8c, spare-cell ECO (`Release 2.1 metal-only ECO`_)
+     - GDS
+     - 38,901
+     - +34.0
+     - 0
+     - +7.0
+     - (incremental)
+     - 0
+     - 5,930
 
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst
@@ -224,3 +233,4 @@ fast corner`_.
 .. include:: tre_1100_profile.rst
 .. include:: tre_1100.rst
 .. include:: bench_timing.rst
+.. include:: tre_1100_eco.rst

@@ -35,6 +35,24 @@ tre_1100,setup_slack_ns,0.040885
 tre_1100,synth_cells,29063
 tre_1100,timed_endpoints,33810
 tre_1100,wire_length_um,535174
+tre_1100_eco,bench_cycles,7636
+tre_1100_eco,bench_lookup_latency_cycles,7
+tre_1100_eco,bench_lookup_latency_spread_cycles,0
+tre_1100_eco,bench_lookups_per_kcycle,2000
+tre_1100_eco,bench_migration_idle_cycles,256
+tre_1100_eco,cell_area_um2,5930.12
+tre_1100_eco,core_area_um2,30314.4
+tre_1100_eco,die_area_um2,31210.9
+tre_1100_eco,excepted_endpoints,2776
+tre_1100_eco,exceptions,8
+tre_1100_eco,hold_slack_ns,0.007024
+tre_1100_eco,max_delays_ns,0.909
+tre_1100_eco,period_ns,0.909
+tre_1100_eco,power_mw,131.667
+tre_1100_eco,setup_slack_ns,0.033989
+tre_1100_eco,synth_cells,29585
+tre_1100_eco,timed_endpoints,33810
+tre_1100_eco,wire_length_um,537591
 tre_eco,bench_cycles,7131
 tre_eco,bench_lookup_latency_cycles,7
 tre_eco,bench_lookup_latency_spread_cycles,0
