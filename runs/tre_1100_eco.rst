@@ -102,6 +102,13 @@ its RTL check left 70 of 24,370 compare points (the banks' read syndrome
 bits) on 20,000 random cycles, as in release 2.0. ``runs/signoff.csv`` got
 release 2.1's 18 figures; no figure of the three earlier releases moved.
 
+``signoff run signoff/tre_1100_eco.toml -j 8 --release --out
+build/signoff/tre_1100_eco_release`` on the same build took about 42 min,
+with the recorded figures compared::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tre_1100_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The project's own checks of the four layouts passed in the same run: scan
 shift through all eight chains, four-state outputs after reset in RTL and
 netlist, no withdrawn macro in the final netlist or GDS, and the view read
