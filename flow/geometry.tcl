@@ -12,6 +12,12 @@ proc snap_to_tracks {target direction pin_center} {
     error "floorplan: no row boundary puts the macro pins on M4 tracks"
 }
 
+# A flow setting, or its default
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
 # Sizes and places of the floorplan, in microns, for the pin, macro and register scripts
 proc floorplan_geometry {} {
     set block [ord::get_db_block]
@@ -27,8 +33,8 @@ proc floorplan_geometry {} {
     set macro_height [expr {[$master getHeight] / double($dbu)}]
     set channel 17.0          ;# between the pin columns of one bank
     set back_gap 1.0          ;# between the backs of neighbouring banks
-    set spine_target 55.0     ;# between the two macro rows
-    set strip_least 4.0       ;# header stages along the south and north edges
+    set spine_target [setting TRE_SPINE_TARGET 55.0]   ;# between the two macro rows
+    set strip_least [setting TRE_STRIP_LEAST 4.0]      ;# header stages along the south and north edges
     set banks_per_row 4
 
     set core_llx [expr {[$core xMin] / double($dbu)}]

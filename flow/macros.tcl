@@ -48,7 +48,7 @@ dict for {bank halves} [dict get $geometry banks] {
     set x2 [expr {$x_lo / double($dbu)}]
     set y1 [expr {$y / double($dbu)}]
     set y2 [expr {$y1 + [dict get $geometry macro_height]}]
-    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density 55
+    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density [setting TRE_CHANNEL_DENSITY 55]
 }
 
 # The spine's top and bottom edges, under the macro rows, carry the buses between the
@@ -56,10 +56,10 @@ dict for {bank halves} [dict get $geometry banks] {
 # overflowed there, so the strips are held under 35% density too.
 set spine [dict get $geometry spine]
 lassign [dict get $geometry core] core_llx core_lly core_urx core_ury
-set edge_depth 6.0
+set edge_depth [setting TRE_SPINE_EDGE_DEPTH 6.0]
 foreach {y1 y2} [list [lindex $spine 0] [expr {[lindex $spine 0] + $edge_depth}] \
                       [expr {[lindex $spine 1] - $edge_depth}] [lindex $spine 1]] {
-    create_blockage -region [list $core_llx $y1 $core_urx $y2] -max_density 35
+    create_blockage -region [list $core_llx $y1 $core_urx $y2] -max_density [setting TRE_SPINE_EDGE_DENSITY 35]
 }
 
 utl::info FLW 925 "macros: [expr {2 * [dict size $found]}] placed, channels [format %.2f [dict get $geometry channel]] um,\
