@@ -144,20 +144,20 @@ def row_of(bank):
 
 
 # OUTLINE AND UTILIZATION
-def check_outline(report, block, values):
+def check_outline(report, block, values, aspect):
     die = block.getDieArea()
     width, height = microns(block, die.dx()), microns(block, die.dy())
     ratio = width / height
-    text = f"die {width:.2f} x {height:.2f} um, width/height {ratio:.4f} (target {ASPECT} within {ASPECT_TOLERANCE:.0%})"
-    passed = abs(ratio / ASPECT - 1) <= ASPECT_TOLERANCE
+    text = f"die {width:.2f} x {height:.2f} um, width/height {ratio:.4f} (target {aspect:g} within {ASPECT_TOLERANCE:.0%})"
+    passed = abs(ratio / aspect - 1) <= ASPECT_TOLERANCE
     if values.get("CORE_ASPECT_RATIO") and not values.get("DIE_AREA"):
         setting = 1 / float(values["CORE_ASPECT_RATIO"])
-        passed &= abs(setting / ASPECT - 1) <= ASPECT_TOLERANCE
+        passed &= abs(setting / aspect - 1) <= ASPECT_TOLERANCE
         text += f"; CORE_ASPECT_RATIO gives width/height {setting:.4f}"
     report.item("outline", passed, text)
 
 
-def check_utilization(report, block, values, stage):
+def check_utilization(report, block, values, stage, target):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     skipped = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
@@ -176,12 +176,12 @@ def check_utilization(report, block, values, stage):
             cells += area
     percent = 100 * (cells + macros) / core_area
     text = (f"{percent:.1f}% at {stage}: standard cells {cells:.0f} um2 (taps, fill and decap left out) and macros "
-            f"{macros:.0f} um2 over the core's {core_area:.0f} um2 (target {UTILIZATION:g} within {UTILIZATION_TOLERANCE:g} points)")
+            f"{macros:.0f} um2 over the core's {core_area:.0f} um2 (target {target:g} within {UTILIZATION_TOLERANCE:g} points)")
     if spares:
         text += f"; spare cells ({spares:.0f} um2) left out as well"
-    passed = abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE
+    passed = abs(percent - target) <= UTILIZATION_TOLERANCE
     if values.get("CORE_UTILIZATION") and not values.get("DIE_AREA"):
-        passed &= abs(float(values["CORE_UTILIZATION"]) - UTILIZATION) <= UTILIZATION_TOLERANCE
+        passed &= abs(float(values["CORE_UTILIZATION"]) - target) <= UTILIZATION_TOLERANCE
         text += f"; CORE_UTILIZATION = {values['CORE_UTILIZATION']}"
     report.item("utilization", passed, text)
 
@@ -216,7 +216,7 @@ def check_orientation(report, banks):
     report.item("macro_orientation", not wrong, "; ".join(wrong[:4]) or wanted)
 
 
-def check_macro_rows(report, block, banks):
+def check_macro_rows(report, block, banks, spine_um):
     problems, rows = [], {}
     for name, numbers in (("south", range(BANKS_PER_ROW)), ("north", range(BANKS_PER_ROW, BANKS))):
         members = [banks[bank, half] for bank in numbers for half in HALVES]
@@ -241,7 +241,7 @@ def check_macro_rows(report, block, banks):
                 f"banks 0 to {BANKS_PER_ROW - 1} south and {BANKS_PER_ROW} to {BANKS - 1} north, pairs back to back")
 
     spine = microns(block, north_bottom - south_top)
-    report.item("spine", SPINE_UM[0] <= spine <= SPINE_UM[1], f"{spine:.2f} um between the macro rows ({SPINE_UM[0]:g} to {SPINE_UM[1]:g})")
+    report.item("spine", spine_um[0] <= spine <= spine_um[1], f"{spine:.2f} um between the macro rows ({spine_um[0]:g} to {spine_um[1]:g})")
 
     widths = {bank: microns(block, banks[bank, "lo"].getBBox().xMin() - banks[bank, "hi"].getBBox().xMax()) for bank in range(BANKS)}
     wrong = [f"bank {bank} {width:.2f} um" for bank, width in widths.items() if not CHANNEL_UM[0] <= width <= CHANNEL_UM[1]]
@@ -298,6 +298,9 @@ def check_halos(report, block, banks, values):
 
 
 # PINS AND LAYERS
+PLACED = ("PLACED", "FIRM", "LOCKED", "COVER")
+
+
 def side_of(block, box):
     die = block.getDieArea()
     x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
@@ -316,7 +319,7 @@ def check_pins(report, block):
             unknown.append(name)
             continue
         pins = bterm.getBPins()
-        if not pins or not any(pin.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER") for pin in pins):
+        if not pins or not any(pin.getPlacementStatus() in PLACED for pin in pins):
             unplaced.append(name)
             continue
         count += 1
@@ -325,6 +328,74 @@ def check_pins(report, block):
             wrong.append(f"{name} on the {side} edge (wanted {wanted})")
     problems = wrong[:4] + [f"unplaced: {', '.join(unplaced[:4])}"] * bool(unplaced) + [f"no side assigned: {', '.join(unknown[:4])}"] * bool(unknown)
     report.item("pin_sides", not problems and count > 0, "; ".join(problems) or f"{count} signal pins on their edges")
+
+
+def pin_places(block):
+    """Edge, position along it, layers and x span in microns of every placed signal pin."""
+    places = {}
+    for bterm in block.getBTerms():
+        pins = bterm.getBPins()
+        if bterm.getSigType() in ("POWER", "GROUND") or not any(pin.getPlacementStatus() in PLACED for pin in pins):
+            continue
+        box = bterm.getBBox()
+        side = side_of(block, box)
+        along = box.yMin() + box.yMax() if side in ("west", "east") else box.xMin() + box.xMax()
+        layers = sorted({shape.getTechLayer().getName() for pin in pins for shape in pin.getBoxes() if shape.getTechLayer()})
+        places[bterm.getName()] = {"side": side, "along": microns(block, along / 2), "layers": layers,
+                                   "x": (microns(block, box.xMin()), microns(block, box.xMax()))}
+    return places
+
+
+def edge_orders(places):
+    """Pin names per edge, west and east from south to north, south and north from west to east."""
+    orders = {}
+    for name, place in sorted(places.items(), key=lambda item: (item[1]["along"], item[0])):
+        orders.setdefault(place["side"], []).append(name)
+    return orders
+
+
+def check_pin_reference(report, block, reference, reference_name):
+    placed, wanted = pin_places(block), pin_places(reference)
+
+    # Header bus pins at the reference's x, layer and edge
+    problems, count = [], 0
+    headers = sorted(name for name in wanted.keys() | placed.keys() if re.match(r"header_(in|out)_", name))
+    for name in headers:
+        if name not in placed or name not in wanted:
+            problems.append(f"{name} is {'not placed' if name in wanted else 'not in the reference'}")
+            continue
+        count += 1
+        here, there = placed[name], wanted[name]
+        if here["side"] != there["side"]:
+            problems.append(f"{name} on the {here['side']} edge (reference {there['side']})")
+        if here["layers"] != there["layers"]:
+            problems.append(f"{name} on {', '.join(here['layers'])} (reference {', '.join(there['layers'])})")
+        if any(abs(mine - theirs) > 1e-6 for mine, theirs in zip(here["x"], there["x"])):
+            problems.append(f"{name} at x {here['x'][0]:.3f} to {here['x'][1]:.3f} um "
+                            f"(reference {there['x'][0]:.3f} to {there['x'][1]:.3f})")
+    report.item("header_pins", not problems and count > 0, "; ".join(problems[:4]) or
+                f"{count} header pins at the x, layer and edge of {reference_name}")
+
+    # Every signal pin on the reference's edge, in the reference's order along it
+    problems = []
+    missing, extra = sorted(wanted.keys() - placed.keys()), sorted(placed.keys() - wanted.keys())
+    if missing:
+        problems.append(f"not placed: {', '.join(missing[:4])}")
+    if extra:
+        problems.append(f"not in the reference: {', '.join(extra[:4])}")
+    common = {name: place for name, place in placed.items() if name in wanted}
+    moved = sorted(name for name, place in common.items() if place["side"] != wanted[name]["side"])
+    problems += [f"{name} on the {placed[name]['side']} edge (reference {wanted[name]['side']})" for name in moved[:4]]
+    orders = edge_orders({name: place for name, place in common.items() if name not in moved})
+    reference_orders = edge_orders({name: wanted[name] for name in common if name not in moved})
+    for side in ("west", "east", "south", "north"):
+        mine, theirs = orders.get(side, []), reference_orders.get(side, [])
+        if mine != theirs:
+            index = next(index for index, (one, other) in enumerate(zip(mine, theirs)) if one != other)
+            problems.append(f"{side} edge: pin {index + 1} of {len(mine)} is {mine[index]} (reference {theirs[index]})")
+    counts = ", ".join(f"{len(reference_orders.get(side, []))} {side}" for side in ("west", "east", "south", "north"))
+    report.item("pin_order", not problems and bool(common), "; ".join(problems[:4]) or
+                f"{len(common)} signal pins on the edges and in the order of {reference_name} ({counts})")
 
 
 def check_layers(report, block, values):
@@ -458,6 +529,12 @@ def main():
     parser.add_argument("--config", type=Path, default=Path("flow/config.mk"), help="the flow's settings")
     parser.add_argument("--lef", type=Path, action="append", help="LEF files, technology first (default: the settings' own)")
     parser.add_argument("--expect", action="append", default=[], choices=["not_stitched"], help="a failure that this stage expects")
+    parser.add_argument("--aspect", type=float, default=ASPECT, help=f"die width over height (default {ASPECT})")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION, help=f"percent of the core (default {UTILIZATION:g})")
+    parser.add_argument("--spine-um", type=float, nargs=2, default=SPINE_UM, metavar=("LOW", "HIGH"),
+                        help=f"space between the macro rows (default {SPINE_UM[0]:g} {SPINE_UM[1]:g})")
+    parser.add_argument("--header-pins-like", type=Path, metavar="DEF",
+                        help="DEF whose header pin x, layers and edges, and whose pin order, the placed DEF must keep")
     arguments = parser.parse_args()
 
     report = Report(arguments.expect)
@@ -465,18 +542,21 @@ def main():
         values = settings(arguments.config)
         lefs = arguments.lef or lef_files(values)
         _, block = load(lefs, arguments.def_path)
-        check_outline(report, block, values)
+        check_outline(report, block, values, arguments.aspect)
         if arguments.floorplan_def:
             _, floorplan = load(lefs, arguments.floorplan_def)
-            check_utilization(report, floorplan, values, f"the floorplan ({arguments.floorplan_def.name})")
+            check_utilization(report, floorplan, values, f"the floorplan ({arguments.floorplan_def.name})", arguments.utilization)
         else:
-            check_utilization(report, block, values, arguments.def_path.name)
+            check_utilization(report, block, values, arguments.def_path.name, arguments.utilization)
         banks = find_banks(report, block)
         if banks:
             check_orientation(report, banks)
-            check_macro_rows(report, block, banks)
+            check_macro_rows(report, block, banks, arguments.spine_um)
             check_halos(report, block, banks, values)
         check_pins(report, block)
+        if arguments.header_pins_like:
+            _, reference = load(lefs, arguments.header_pins_like)
+            check_pin_reference(report, block, reference, arguments.header_pins_like.name)
         check_layers(report, block, values)
         check_chains(report, block)
     except CannotRun as error:

@@ -9,12 +9,13 @@ import odb
 UM = 1000
 SITE_W, ROW_H = 54, 270
 MACRO_W, MACRO_H = 16720, 42000
-CORE_X, CORE_Y = 1000, 1000
-SITES, ROWS = 3962, 567
-DIE_W, DIE_H = 216000, 155090
-SOUTH_Y = CORE_Y + 7000
-NORTH_Y = CORE_Y + 104000
-FIRST_X = CORE_X + 3120
+
+# OUTLINES
+# Release 1.0's proportions, and the compact derivative's die, core and 39 um spine
+RELEASE = {"die": (216000, 155090), "core": (1000, 1000), "sites": 3962, "rows": 567, "south": 8000, "north": 105000,
+           "first_x": 4120, "back_gap": 2000, "utilization": 0.52, "side_start": 20 * UM, "side_step": 2 * UM}
+COMPACT = {"die": (209034, 133380), "core": (1512, 1080), "sites": 3815, "rows": 486, "south": 5130, "north": 86130,
+           "first_x": 2112, "back_gap": 1000, "utilization": 0.59, "side_start": 10 * UM, "side_step": 4 * UM}
 
 PORTS = {
     "west": ["lookup0_valid", "lookup1_key[0]", "result0_valid", "result1_action[0]"],
@@ -26,7 +27,13 @@ PORTS = {
 OUTPUTS = ("result", "update_ready", "ring_out", "scan_out", "header_out")
 
 
-def build(folder, name, fault=None):
+def build(folder, name, fault=None, outline=RELEASE):
+    die_w, die_h = outline["die"]
+    if fault == "tall":
+        die_h = 149310  # release 1.0's height over the compact core
+    core_x, core_y = outline["core"]
+    core_right = core_x + outline["sites"] * SITE_W
+
     database = odb.dbDatabase.create()
     platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
     for lef in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "fakeram_256x64.lef"):
@@ -35,15 +42,15 @@ def build(folder, name, fault=None):
     chip = odb.dbChip.create(database, tech)
     block = odb.dbBlock.create(chip, "tre")
     block.setDefUnits(UM)
-    block.setDieArea(odb.Rect(0, 0, DIE_W, DIE_H))
+    block.setDieArea(odb.Rect(0, 0, die_w, die_h))
 
     # MACROS
     macros = []
     halo = 2 * UM if fault == "halo" else UM
     for bank in range(8):
         pair = bank % 4
-        x = FIRST_X + pair * (2 * MACRO_W + 17 * UM + 2 * UM)
-        y = SOUTH_Y if bank < 4 else NORTH_Y
+        x = outline["first_x"] + pair * (2 * MACRO_W + 17 * UM + outline["back_gap"])
+        y = outline["south"] if bank < 4 else outline["north"]
         lo_x = x + MACRO_W + (14 if fault == "channel" and bank == 2 else 17) * UM
         orients = ("MY", "R0") if bank < 4 else ("R180", "MX")
         for half, left, orient in (("hi", x, orients[0]), ("lo", lo_x, orients[1])):
@@ -57,23 +64,26 @@ def build(folder, name, fault=None):
 
     # ROWS, CUT AROUND THE MACROS
     site = database.findMaster("DFFHQNx1_ASAP7_75t_L").getSite()
-    for row in range(ROWS):
-        y = CORE_Y + row * ROW_H
+    for row in range(outline["rows"]):
+        y = core_y + row * ROW_H
         blocked = sorted((left - halo, left + MACRO_W + halo) for left, bottom in macros
                          if bottom - halo < y + ROW_H and bottom + MACRO_H + halo > y)
-        start = CORE_X
-        for low, high in blocked + [(CORE_X + SITES * SITE_W, None)]:
-            end = min(low, CORE_X + SITES * SITE_W)
+        start = core_x
+        for low, high in blocked + [(core_right, None)]:
+            end = min(low, core_right)
             count = (end - start) // SITE_W
             if count > 0:
                 odb.dbRow.create(block, f"row_{row}_{start}", site, start, y, "R0" if row % 2 == 0 else "MX", "HORIZONTAL",
                                  count, SITE_W)
             if high is not None:
-                start = max(start, CORE_X + -(-(high - CORE_X) // SITE_W) * SITE_W)
+                start = max(start, core_x + -(-(high - core_x) // SITE_W) * SITE_W)
 
     # PORTS
+    # Header pins keep release 1.0's x in every outline, the side pins spread over the edge's height
     nets = {}
     for side, names in PORTS.items():
+        if fault == "swapped" and side == "west":
+            names = [names[1], names[0]] + names[2:]
         for index, port in enumerate(names):
             edge = "south" if fault == "pins" and port == "header_out_valid" else side
             net = odb.dbNet.create(block, port)
@@ -81,10 +91,12 @@ def build(folder, name, fault=None):
             bterm = odb.dbBTerm.create(net, port)
             bterm.setIoType("OUTPUT" if port.startswith(OUTPUTS) else "INPUT")
             pin = odb.dbBPin.create(bterm)
-            along = 20 * UM + index * 2 * UM
+            along = outline["side_start"] + index * outline["side_step"] if edge in ("west", "east") else 20 * UM + index * 2 * UM
+            if fault == "header_moved" and port == "header_in_data[0]":
+                along += tech.findLayer("M5").getPitch()
             layer = tech.findLayer("M8" if fault == "pins" and port == "lookup0_valid" else "M4" if edge in ("west", "east") else "M5")
-            box = {"west": (0, along, 100, along + 24), "east": (DIE_W - 100, along, DIE_W, along + 24),
-                   "south": (along, 0, along + 24, 100), "north": (along, DIE_H - 100, along + 24, DIE_H)}[edge]
+            box = {"west": (0, along, 100, along + 24), "east": (die_w - 100, along, die_w, along + 24),
+                   "south": (along, 0, along + 24, 100), "north": (along, die_h - 100, along + 24, die_h)}[edge]
             odb.dbBox.create(pin, layer, *box)
             pin.setPlacementStatus("PLACED")
     for port, kind in (("VDD", "POWER"), ("VSS", "GROUND")):
@@ -126,11 +138,11 @@ def build(folder, name, fault=None):
             buffer.findITerm("A").connect(previous)
             buffer.findITerm("Y").connect(nets[f"scan_out[{chain}]"])
 
-    # LOGIC UP TO 52% OF THE CORE
-    core = SITES * SITE_W / UM * ROWS * ROW_H / UM
+    # LOGIC UP TO THE TARGET UTILIZATION
+    core = outline["sites"] * SITE_W / UM * outline["rows"] * ROW_H / UM
     filler = database.findMaster("ICGx8DC_ASAP7_75t_L")
     used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / UM / UM
-    count = int((0.52 * core - used) / (filler.getWidth() * filler.getHeight() / UM / UM))
+    count = int((outline["utilization"] * core - used) / (filler.getWidth() * filler.getHeight() / UM / UM))
     for index in range(count):
         odb.dbInst.create(block, filler, f"logic{index}")
 
@@ -151,3 +163,6 @@ for name, fault in (("good", None), ("unstitched", "unstitched"), ("bad_orientat
                     ("bad_channel", "channel"), ("bad_halo", "halo"), ("bad_chain", "chain"), ("spares", "spares"),
                     ("unmarked_spares", "unmarked_spares")):
     build(folder, name, fault)
+for name, fault in (("compact_good", None), ("compact_header_moved", "header_moved"), ("compact_swapped", "swapped"),
+                    ("compact_tall", "tall")):
+    build(folder, name, fault, COMPACT)

@@ -41,6 +41,22 @@ expect spares 0 ""
 expect unmarked_spares 1 "utilization"
 expect missing 2 ""
 
+# COMPACT OUTLINE
+# The derivative's targets, with the header pins and pin order of the release outline's DEF
+compact() {
+    name=$1 wanted=$2 items=$3
+    shift 3
+    expect "$name" "$wanted" "$items" --config "$here/compact.mk" --aspect 1.567 --utilization 59 --spine-um 36 42 \
+        --header-pins-like "$scratch/good.def" "$@"
+}
+
+compact compact_good 0 ""
+compact compact_header_moved 1 "header_pins"
+compact compact_swapped 1 "pin_order"
+compact compact_tall 1 "outline"
+compact compact_good 2 "" --header-pins-like "$scratch/none.def"
+expect compact_good 1 "outline spine utilization"
+
 if [ "$failures" -ne 0 ]; then
     echo "check_floorplan tests: $failures failed"
     exit 1
