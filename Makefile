@@ -682,9 +682,11 @@ $(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_DESIGN)
 # mode, corner and check: each endpoint's worst slack counted by path group and by the unit
 # that captures it, and the worst path of each class. PROFILE_RESULTS names the layout
 # (release 1.1's by default, the grade's own with grade-profile-final).
-PROFILE_RESULTS ?= $(ECO_RESULTS)
-PROFILE_OUT     ?= $(GRADE_BUILD)/profile/release_1.1
-PROFILE_LABEL   ?= release 1.1 layout
+PROFILE_RESULTS    ?= $(ECO_RESULTS)
+PROFILE_OUT        ?= $(GRADE_BUILD)/profile/release_1.1
+PROFILE_LABEL      ?= release 1.1 layout
+PROFILE_SDC_PREFIX ?= constraints/tre_1100_
+PROFILE_LENGTHS    ?=
 
 .PHONY: grade-profile grade-profile-final
 grade-profile:
@@ -700,11 +702,34 @@ grade-profile-final:
 
 define timing_profile
 	LIB_FILES="$(4)" ODB_FILE=$(PROFILE_RESULTS)/6_final.odb SPEF_FILE=$(PROFILE_RESULTS)/6_final.spef \
-	    SDC_FILE=constraints/tre_1100_$(1).sdc CHECK=$(2) PROFILE_LABEL="$(PROFILE_LABEL), $(1), $(3), $(5)" \
+	    SDC_FILE=$(PROFILE_SDC_PREFIX)$(1).sdc CHECK=$(2) PROFILE_LABEL="$(PROFILE_LABEL), $(1), $(3), $(5)" \
 	    REPORT_FILE=$(PROFILE_OUT)/$(1)_$(5).txt PATHS_FILE=$(PROFILE_OUT)/$(1)_$(5)_paths.txt \
+	    $(if $(PROFILE_LENGTHS),LENGTHS_FILE=$(PROFILE_OUT)/$(1)_$(5)_lengths.txt PROFILE_MODE=$(1) PROFILE_RUN="$(1) $(5) $(3)") \
 	    $(run_pnr) flow/timing_profile.tcl > $(PROFILE_OUT)/$(1)_$(5).log 2>&1 || { tail -20 $(PROFILE_OUT)/$(1)_$(5).log; exit 1; }
 	@sed -n '/^By class/,$$p' $(PROFILE_OUT)/$(1)_$(5).txt | tail -1
 endef
+
+# PROFILE WITH PATH LENGTHS
+# A final layout under release 1.0's constraints, with the length of each class's worst
+# path: release 1.0's for planning the shorter derivative, or another layout's with
+# CLASSES_RESULTS, CLASSES_LABEL and CLASSES_RECORD. The named paths of the four runs are
+# gathered into the record.
+CLASSES_RESULTS ?= $(BASE)
+CLASSES_LABEL   ?= release 1.0 layout
+CLASSES_OUT     ?= build/measure_timing/release_1.0
+CLASSES_RECORD  ?= runs/tre_compact_timing_classes.txt
+
+.PHONY: compact-profile
+compact-profile:
+	$(MAKE) --no-print-directory grade-profile PROFILE_RESULTS=$(CLASSES_RESULTS) PROFILE_SDC_PREFIX=constraints/tre_ \
+	    PROFILE_OUT=$(CLASSES_OUT) PROFILE_LABEL="$(CLASSES_LABEL)" PROFILE_LENGTHS=1 THREADS=4
+	{ echo "make compact-profile: $(CLASSES_LABEL) $(CLASSES_RESULTS)/6_final.odb with 6_final.spef, constraints/tre_func.sdc and tre_shift.sdc"; \
+	  sed -n 3p $(CLASSES_OUT)/func_setup_lengths.txt && \
+	  for run in func_setup func_hold shift_setup shift_hold; do \
+	      sed -n '/^Named paths/,/^$$/{/^Named paths/d;/^$$/d;p}' $(CLASSES_OUT)/$${run}_lengths.txt || exit 1; \
+	  done; } > $(CLASSES_RECORD).new
+	mv $(CLASSES_RECORD).new $(CLASSES_RECORD)
+
 
 # SPARE CELL TRIAL
 # flow/spare_trial.tcl on a copy of the final database, in a flow folder of its own: one
@@ -926,3 +951,39 @@ grade-eco-banks-test: $(GRADE_ECO_DESIGN)
 	BANKS_MORE_RUNS='+test=err_log_more' $(GRADE_ECO_BANKS_RUN) 7 || status=1; \
 	BANKS_MORE_RUNS='+test=err_log;+test=err_log_more' $(GRADE_ECO_BANKS_RUN) 8 9 || status=1; \
 	exit $$status
+
+# COMPACT DERIVATIVE MEASUREMENTS
+# Cell area and density by region, horizontal wires across the spine, and the global
+# route's usage by gcell, measured on a finished layout (release 1.0's by default)
+MEASURE_RESULTS ?= $(BASE)
+MEASURE_OUT     ?= build/measure
+MEASURE_LABEL   ?= release 1.0 final layout
+MEASURE_PICTURE ?= runs/tre_compact_occupancy.png
+MEASURE_RECORD  ?= runs/tre_compact_measure.txt
+MEASURE_LEFS     = $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef $(PLATFORM_COPY)/lef/fakeram_256x64.lef \
+                   --cell-lefs $(wildcard $(PLATFORM_COPY)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+.PHONY: compact-measure
+compact-measure: THREADS = 4
+compact-measure:
+	@mkdir -p $(MEASURE_OUT)
+	@rm -f $(MEASURE_OUT)/regions.txt $(MEASURE_OUT)/spine_wires.txt $(MEASURE_OUT)/gcell_usage.txt $(MEASURE_OUT)/occupancy.txt
+	@ODB_FILE=$(MEASURE_RESULTS)/6_final.odb REPORT_FILE=$(MEASURE_OUT)/regions.txt \
+	    $(run_pnr) flow/region_report.tcl > $(MEASURE_OUT)/regions.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(MEASURE_OUT)/regions.log || tail -20 $(MEASURE_OUT)/regions.log; exit 1; }
+	@test -s $(MEASURE_OUT)/regions.txt || { echo "compact-measure: no region report"; exit 1; }
+	@python3 scripts/spine_wires.py $(MEASURE_RESULTS)/6_final.def $(MEASURE_LEFS) --label "$(MEASURE_LABEL)" \
+	    > $(MEASURE_OUT)/spine_wires.txt
+	@test -s $(MEASURE_OUT)/spine_wires.txt || { echo "compact-measure: no wire count"; exit 1; }
+	@ODB_FILE=$(MEASURE_RESULTS)/5_1_grt.odb USAGE_FILE=$(MEASURE_OUT)/gcell_usage.txt \
+	    $(run_pnr) flow/gcell_usage.tcl > $(MEASURE_OUT)/gcell_usage.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(MEASURE_OUT)/gcell_usage.log || tail -20 $(MEASURE_OUT)/gcell_usage.log; exit 1; }
+	@python3 scripts/occupancy_picture.py $(MEASURE_OUT)/gcell_usage.txt $(MEASURE_PICTURE) > $(MEASURE_OUT)/occupancy.txt
+	@test -s $(MEASURE_OUT)/occupancy.txt || { echo "compact-measure: no gcell usage summary"; exit 1; }
+	@test $$(stat -c %s $(MEASURE_PICTURE)) -lt 204800 || { echo "compact-measure: $(MEASURE_PICTURE) is over 200 kB"; exit 1; }
+	@{ echo "written by make compact-measure from the $(MEASURE_LABEL) ($(MEASURE_RESULTS))"; echo; \
+	   echo "REGIONS (6_final.odb)"; cat $(MEASURE_OUT)/regions.txt; echo; \
+	   echo "SPINE WIRES (6_final.def)"; awk '/^ *x um/ {table = 1} table && $$1 ~ /^[0-9]+$$/ && $$1 % 10 != 0 {next} /^by driving/ {stop = NR + 21} stop && NR > stop {exit} {print}' $(MEASURE_OUT)/spine_wires.txt; \
+	   echo "(every 10 um here; every 5 um in $(MEASURE_OUT)/spine_wires.txt)"; echo; \
+	   echo "GLOBAL ROUTE USAGE BY GCELL (5_1_grt.odb, the router's own capacity and usage)"; cat $(MEASURE_OUT)/occupancy.txt; } > $(MEASURE_RECORD)
+	@echo "compact-measure: $(MEASURE_OUT)/regions.txt $(MEASURE_OUT)/spine_wires.txt $(MEASURE_PICTURE) $(MEASURE_RECORD)"

@@ -100,3 +100,9 @@ foreach class [dict keys $by_class] {
 }
 close $paths
 puts [exec cat $::env(REPORT_FILE)]
+
+# PATH LENGTHS
+# Only when LENGTHS_FILE is given, so the report and paths files above stay as they were
+if {[info exists ::env(LENGTHS_FILE)]} {
+    source [file join [file dirname [info script]] path_lengths.tcl]
+}
