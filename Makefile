@@ -314,6 +314,7 @@ VIEW_SHIFT_PORTS := $(VIEW_PORTS) scan_in[0] scan_out[0] scan_in[7] scan_out[7]
 VIEW_TIMING       = slow fast $(if $(SHIFT_MODELS),slow_shift fast_shift)
 VIEW_REFERENCE_LEF   ?=
 VIEW_LEF_DIFFERENCES ?=
+VIEW_CONFIG          ?= flow/config.mk
 
 views-read: $(VIEWS)/views.done flow/port_timing.tcl
 	rm -rf $(VIEW_READ) && mkdir -p $(VIEW_READ)
@@ -322,7 +323,7 @@ views-read: $(VIEWS)/views.done flow/port_timing.tcl
 	$(if $(SHIFT_MODELS),$(call report_port_timing,slow_shift,$(SLOW_LIBS),$(VIEW_READ)/port_timing_slow_shift.txt,$(VIEW_SHIFT_SDC),$(VIEW_SHIFT_PORTS)))
 	$(if $(SHIFT_MODELS),$(call report_port_timing,fast_shift,$(FAST_LIBS),$(VIEW_READ)/port_timing_fast_shift.txt,$(VIEW_SHIFT_SDC),$(VIEW_SHIFT_PORTS)))
 	python3 scripts/read_views.py --views $(VIEWS) --design $(SYNTH_TOP) --results $(VIEW_RESULTS) \
-	    --config flow/config.mk --names flow/names.tcl \
+	    --config $(VIEW_CONFIG) --names flow/names.tcl \
 	    $(foreach model,$(VIEW_TIMING),--timing $(VIEW_READ)/port_timing_$(model).txt) \
 	    $(if $(VIEW_REFERENCE_LEF),--reference-lef $(VIEW_REFERENCE_LEF)) \
 	    $(if $(VIEW_LEF_DIFFERENCES),--lef-differences $(VIEW_LEF_DIFFERENCES)) \
@@ -368,28 +369,34 @@ equiv-final: $(STAMPS)/final.done
 
 # SIGN-OFF
 # Every result again from nothing: platform copy, synthesis, release 1.0's layout to GDS
-# and its views, then the release 1.1 ECO on that database and its views, then the 1.1 GHz
-# grade's layout and views. The sign-off command runs on the three configurations, one
-# after the other, and then the project's own checks of the three final layouts, which
-# the sign-off command does not make: the scan shift
-# through every chain, the four-state check of the control outputs after reset, the
-# withdrawn macro in the final netlist and GDS, and the hand-off views read against the
-# layout. Each check runs even when an earlier one failed, and any failure fails the target.
+# and its views, then the release 1.1 ECO on that database and its views, the 1.1 GHz
+# grade's layout and views, release 2.1's change on the grade's database, and the compact
+# derivative's layout and views. The sign-off command runs on the five configurations, one
+# after the other, and then the project's own checks of the final layouts, which the
+# sign-off command does not make: the scan shift through every chain, the four-state check
+# of the control outputs after reset, the withdrawn macro in the final netlist and GDS, the
+# hand-off views read against the layout, and for the derivative its floorplan targets and
+# hold buffers by interface. Each check runs even when an earlier one failed, and any
+# failure fails the target.
 SIGNOFF_CHECKS ?= scan-test xcheck withdrawn-final views-read eco-scan-test eco-xcheck eco-withdrawn eco-views-read \
                   grade-scan-test grade-xcheck grade-withdrawn-final grade-views-read \
-                  grade-eco-scan-test grade-eco-xcheck grade-eco-withdrawn grade-eco-views-read grade-spare-eco-cases
+                  grade-eco-scan-test grade-eco-xcheck grade-eco-withdrawn grade-eco-views-read grade-spare-eco-cases \
+                  compact-scan-test compact-xcheck compact-withdrawn-final compact-views-read compact-lef-cases \
+                  compact-floorplan-check-final compact-hold-report
 SIGNOFF_ARGS   ?=
 
 .PHONY: signoff withdrawn-final
 signoff:
-	rm -rf $(FLOW_BUILD) $(PLATFORM_COPY) $(VIEWS) $(ECO_BUILD) $(GRADE_BUILD) $(GRADE_ECO_BUILD)
+	rm -rf $(FLOW_BUILD) $(PLATFORM_COPY) $(VIEWS) $(ECO_BUILD) $(GRADE_BUILD) $(GRADE_ECO_BUILD) $(COMPACT_BUILD)
 	$(MAKE) --no-print-directory gds views picture reports eco-gds eco-views eco-picture grade-gds grade-views grade-picture \
-	    grade-eco-synth grade-spare-eco-gds grade-eco-views grade-eco-picture grade-eco-paths
+	    grade-eco-synth grade-spare-eco-gds grade-eco-views grade-eco-picture grade-eco-paths \
+	    compact-gds compact-views compact-picture
 	@failed=0; \
 	signoff run signoff/tre.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/tre_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/tre_1100.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	signoff run signoff/tre_1100_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/tre_compact.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: make $$check"; \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: make $$check failed"; failed=1; }; \
@@ -951,6 +958,72 @@ grade-eco-banks-test: $(GRADE_ECO_DESIGN)
 	BANKS_MORE_RUNS='+test=err_log_more' $(GRADE_ECO_BANKS_RUN) 7 || status=1; \
 	BANKS_MORE_RUNS='+test=err_log;+test=err_log_more' $(GRADE_ECO_BANKS_RUN) 8 9 || status=1; \
 	exit $$status
+
+# COMPACT DERIVATIVE (RELEASE 3.0)
+# Release 2.1's patched copy at a core period of 1.0 ns, laid out afresh from synthesis in a
+# shorter outline of release 1.0's width, with the pins and pin order of release 1.0 and its
+# constraints. Each compact-NAME target runs the release target NAME with the derivative's
+# settings, so that every stage and check is the same script.
+COMPACT_BUILD    := build/tre_compact
+COMPACT_DESIGN   := $(COMPACT_BUILD)/design.json
+COMPACT_FLOW     := $(COMPACT_BUILD)/flow
+COMPACT_SETTINGS  = FLOW_BUILD=$(COMPACT_FLOW) DESIGN_JSON=$(COMPACT_DESIGN) FLOW_CONFIG=flow/tre_compact.mk \
+                    VIEWS=$(COMPACT_BUILD)/views SCAN_OUT=$(DFT_BUILD)/tre_compact_scan XCHECK_OUT=$(DFT_BUILD)/tre_compact_xcheck \
+                    EQUIV_PREFIX=tre_compact_ PICTURE=runs/tre_compact_layout.png \
+                    PICTURE_MARKS=$(COMPACT_FLOW)/reports/spare_names.txt CONGESTION_PICTURE=runs/tre_compact_congestion.png \
+                    VIEW_MODES="func shift" VIEW_REFERENCE_LEF=build/views/tre.lef VIEW_CONFIG=flow/tre_compact.mk \
+                    VIEW_LEF_DIFFERENCES=$(COMPACT_LEF_DIFFERENCES) FLOORPLAN_HOOKS="flow/tre_1100_grid.tcl flow/spares.tcl"
+COMPACT_TARGETS  := synth floorplan sram-supply place cts grt route final gds drop ci-place equiv equiv-final \
+                    views scan-test xcheck withdrawn-final hold-report picture congestion-picture
+
+.PHONY: compact-src $(addprefix compact-,$(COMPACT_TARGETS))
+compact-src: $(COMPACT_DESIGN)
+$(COMPACT_DESIGN): $(GRADE_ECO_DESIGN) scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py $(GRADE_ECO_COPY) --period-ns 1.0 --flow-config flow/tre_compact.mk \
+	    --flow-sdc constraints/tre_flow.sdc > $@.new
+	mv $@.new $@
+
+$(addprefix compact-,$(COMPACT_TARGETS)): compact-%: $(COMPACT_DESIGN)
+	$(MAKE) --no-print-directory $(COMPACT_SETTINGS) $*
+
+# ABSTRACT AGAINST RELEASE 1.0
+# The list of accepted differences is written only when each one is a change that the
+# shorter outline allows, so that a pin moved any other way stops the views read.
+COMPACT_LEF_DIFFERENCES := $(COMPACT_BUILD)/views_lef_differences.txt
+COMPACT_LEF_SUMMARY     := $(COMPACT_BUILD)/views_lef_summary.txt
+COMPACT_LEF_RECORD      := runs/tre_compact_lef.txt
+
+.PHONY: compact-lef-differences compact-views-read
+compact-lef-differences: compact-views
+	rm -f $(COMPACT_LEF_DIFFERENCES) $(COMPACT_LEF_SUMMARY)
+	python3 scripts/lef_differences.py --lef $(COMPACT_BUILD)/views/tre.lef --reference build/views/tre.lef \
+	    --out $(COMPACT_LEF_DIFFERENCES) --summary $(COMPACT_LEF_SUMMARY)
+	{ echo "written by make compact-lef-differences: $(COMPACT_BUILD)/views/tre.lef against build/views/tre.lef"; \
+	  echo; cat $(COMPACT_LEF_SUMMARY); } > $(COMPACT_LEF_RECORD)
+
+compact-views-read: compact-lef-differences
+	$(MAKE) --no-print-directory $(COMPACT_SETTINGS) views-read
+
+# Broken copies of the derivative's abstract must each be refused
+.PHONY: compact-lef-cases
+compact-lef-cases:
+	sh tests/cases/lef_differences/run.sh
+
+# FLOORPLAN AND SCAN TARGETS
+# The derivative's placed layout, or any other DEF of it, against its own outline, spine and
+# utilization, with every pin on release 1.0's edge and in its order there and the header
+# pins at release 1.0's x (make compact-floorplan-check-final for the final layout)
+COMPACT_FLOORPLAN_DEF ?= $(COMPACT_FLOW)/tre_global_place.def
+COMPACT_FLOORPLAN      = --config flow/tre_compact.mk --floorplan-def $(COMPACT_FLOW)/results/2_floorplan.def \
+                         --aspect 1.567 --utilization 60.5 --spine-um 36 38 --header-pins-like $(BASE)/2_floorplan.def
+
+.PHONY: compact-floorplan-check compact-floorplan-check-final
+compact-floorplan-check:
+	python3 scripts/check_floorplan.py --def $(COMPACT_FLOORPLAN_DEF) $(COMPACT_FLOORPLAN)
+
+compact-floorplan-check-final:
+	$(MAKE) --no-print-directory compact-floorplan-check COMPACT_FLOORPLAN_DEF=$(COMPACT_FLOW)/results/6_final.def
 
 # COMPACT DERIVATIVE MEASUREMENTS
 # Cell area and density by region, horizontal wires across the spine, and the global

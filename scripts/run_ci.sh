@@ -96,13 +96,18 @@ step equiv make equiv
 step equiv_cases sh tests/cases/equiv/run.sh
 step early signoff run signoff/tre.toml -j 8 --out build/signoff/ci_early --early build/flow/tre_global_place.def
 
-# 1.1 GHZ GRADE THROUGH GLOBAL PLACEMENT
-step grade_place make grade-ci-place
-step grade_floorplan python3 scripts/check_floorplan.py --def build/tre_1100/flow/tre_global_place.def \
-    --floorplan-def build/tre_1100/flow/results/2_floorplan.def
-step grade_withdrawn python3 scripts/check_withdrawn.py build/tre_1100/flow/results/1_synth.v build/tre_1100/flow/tre_global_place.def
-step grade_equiv make grade-equiv
-step grade_early signoff run signoff/tre_1100.toml -j 8 --out build/signoff/ci_grade_early --early build/tre_1100/flow/tre_global_place.def
+# COMPACT DERIVATIVE THROUGH GLOBAL PLACEMENT
+# Release 2.1's patched copy at 1.0 ns in the shorter outline, with its floorplan targets,
+# header pins and pin order held to release 1.0's. It runs the floorplan, grid, spare and
+# placement scripts that the grade runs, so the grade's own flow through placement, which
+# repeated them on release 1.1's function, is no longer run here.
+step compact_src make compact-src
+step compact_place make compact-ci-place
+step compact_floorplan make compact-floorplan-check
+step compact_withdrawn python3 scripts/check_withdrawn.py build/tre_compact/flow/results/1_synth.v build/tre_compact/flow/tre_global_place.def
+step compact_equiv make compact-equiv
+step compact_early signoff run signoff/tre_compact.toml -j 8 --out build/signoff/ci_compact_early \
+    --early build/tre_compact/flow/tre_global_place.def
 
 # RELEASE 2.1 SYNTHESIS
 # The patched copy synthesized with the grade's settings, the netlist that equivalence
