@@ -546,3 +546,102 @@ and what answers each:
        the RTL list from the design description, not ``files.f``; the SDC
        helper is sourced as the sign-off command documents it.
      - Not tested; wording.
+
+Compact derivative review
+=========================
+
+The plan of the compact derivative (plan, section Compact derivative) was
+reviewed by one reviewer with no part in it, who read the requirements,
+the plan, the locked limits, the flow settings and floorplan scripts, and
+the measurements of release 1.0's layout. The review worked the spine's
+capacity against the derated tracks, the densities by region, the port
+budgets with the shorter pin spans, the map read and bank select, hold at
+FF, the grid's drop, scan, spare reach and the frozen pin order, and used
+the routed derivative in the working build as evidence. It rechecked the
+outline arithmetic (486 rows, a 36.84 um spine, 60.5% of the core), the
+spare reach (41 clusters, at most 24.17 um) and the header pins (all 1,026
+at release 1.0's x on M5), and found them sound. It did not run sign-off.
+Its findings, C1 to C8, and what answers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - C1
+     - The map's flops sit at the east end in both layouts (x 149 to 195
+       um in release 1.0), not at the west end. In the derivative 271 of
+       its 520 flops were placed outside the spine, and L1 became the
+       block's worst path in the router's timing, +35.7 ps over 105.7 um,
+       below the plan's allowance of +40.7 ps. The same bits start the
+       update register and window paths (+47.5 and +42.0 ps, from +81.3
+       and +75.9 ps).
+     - high
+     - Plan corrected (map and L2 places, the update paths named). No
+       region was added: L1 keeps its one cycle and meets with margin,
+       +49.1 ps at sign-off being the block's worst setup slack, on a map
+       path. A placement region for the map and select is listed as not
+       tried.
+     - Sign-off slack (runs record, Compact derivative); the bench's
+       flip-then-lookup runs on the netlist (sign-off gatesim)
+   * - C2
+     - Port registers left the spine as well: 12 lookup flops, 16 update
+       flops and 76 of 144 write-bus flops. ``lookup0_key[2]`` runs 55 um
+       to its register, and the south strip reached 64.5% against the
+       plan's header stages alone.
+     - medium
+     - Kept. Every port budget meets at sign-off; the hold padding of the
+       long input paths is counted by interface. Fencing the port
+       registers is listed as not tried.
+     - Sign-off port budgets and hold, ``make compact-hold-report``
+   * - C3
+     - Hold at FF: the flow ends at +7.2 ps, and release 1.0 lost 3.8 ps
+       from flow to sign-off, so sign-off could fall to about +3 ps.
+     - medium
+     - Kept at the 12 ps margin. Sign-off gives +4.1 ps at FF, on
+       ``lookup0_key[2]``.
+     - Sign-off slack (hold at FF)
+   * - C4
+     - The drop was compared with the 2% limit only; the integration note
+       keeps 0.5% for the block, and the same power in a 10.7% smaller
+       core gives about 0.52%.
+     - medium
+     - Plan corrected. Sign-off gives 0.42% on VDD and 0.44% on VSS at the
+       workload's activity, within the block's 0.5%.
+     - Sign-off IR drop
+   * - C5
+     - The spine's capacity was counted against raw tracks. Against the
+       derated M4 tracks of a 36.84 um spine the busiest section of
+       release 1.0 needs 94%, and the router's own usage in the derivative
+       reaches 92% on M4 and 98% on M6 in the worst column, which leaves
+       little for a later metal-only change there.
+     - medium
+     - Plan corrected. The derivative's busiest section carries 472 M4
+       wires (1,043 in all, from 1,359), and its global route has no
+       edge over. No spare-cell change was tried on it.
+     - ``make compact-measure`` on the final layout, the global route's
+       overflow check
+   * - C6
+     - The plan's pin moves were low: ``result1_valid`` moves 13.97 um
+       and ``scan_out[7]`` 16.80 um.
+     - low
+     - Plan corrected; the abstract's differences are listed and checked
+       by kind.
+     - ``make compact-views-read``, ``make compact-lef-cases``
+   * - C7
+     - The plan said nothing on scan: the chains are restitched, 1,067 or
+       1,068 flops on ``clk`` and 77 on ``ring_clk``, with chains 0, 3 and
+       7 inverted.
+     - low
+     - Plan and integration note give the chains.
+     - ``make compact-scan-test``
+   * - C8
+     - Both bank rows move 7.56 um toward the spine's middle line, not the
+       north row 15.12 um; the H1 flops move 15.93 um.
+     - low
+     - Plan corrected.
+     - Not tested; geometry.

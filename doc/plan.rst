@@ -2133,3 +2133,207 @@ clock tree. No spare flop is used, so every scan chain is release 2.0's.
 The project's own checks (scan shift through every chain, the four-state
 check, the withdrawn macro and the hand-off views read against release
 2.0's abstract) run on the layout as for the other releases.
+
+Compact derivative (release 3.0)
+================================
+
+Release 3.0 is release 2.1's block, with ``CONFIG`` reading revision 1, at
+the core clock of releases 1.0 and 1.1 in a shorter outline. The switch
+carries 256 copies, so the block's area counts 256 times. The width stays
+release 1.0's (209.034 um), so that the header bus pins keep their x and
+the stages still abut south to north, and the die may be at most 133.38 um
+tall, at most 27,881 um^2. Every timing, port, layer and IR-drop limit is
+release 1.0's, and the lookup latency stays at 7 cycles. It is a new
+layout of the patched copy (release 1.1's patches, then release 2.1's) from
+synthesis at 1.0 ns, in a flow folder of its own (``make compact-gds``),
+with the floorplan, grid, pin, spare and repair scripts of the earlier
+releases and its own settings (``flow/tre_compact.mk``). Releases 1.0 to
+2.1 stay as they are and rebuild to their released DEFs.
+
+Measurements of release 1.0
+---------------------------
+
+We measured release 1.0's final layout before choosing the outline
+(``make compact-measure`` and ``make compact-profile``, runs record,
+Compact derivative, section Measurements). Cell area counts logic cells
+without macros, taps and fill.
+
+===================  ==========  ==========  =======
+region               rows um^2   cells um^2  density
+===================  ==========  ==========  =======
+south strip          890         283         32%
+each bank channel    660         99 to 163   17-26%
+spine, west third    3,412       1,241       37%
+spine, middle third  3,412       1,504       45%
+spine, east third    3,412       1,469       43%
+north strip          946         252         27%
+===================  ==========  ==========  =======
+
+- The spine is 51.96 um between the macro rows and holds 4,213 of the
+  5,766 um^2 of logic. The channels hold 1,017 um^2 in 5,287 um^2 of rows.
+- The busiest cross-section of the spine carries 1,359 horizontal wires
+  (x = 170 um): 459 on M2, 580 on M4 (x = 75 um) and 358 on M6. The copy
+  bus is over half of the wires at the middle (the read codes of the banks
+  to the copy buffer, 380 wires, and the buffer back to the banks, 152),
+  then the write bus (10%), the results (9%) and the key broadcast (6%).
+  The header bus runs north and crosses no section.
+- Tracks across the spine: M4 1,083 at 51.96 um, 767 at 36.84 um and 687
+  at 33 um. Global routing keeps back a fifth of M4, so the busiest M4
+  section would need 94% of the derated tracks of a 36.84 um spine, and
+  more than all of them at 33 um, if nothing left the spine. M2 and M6 stay
+  under 70% of their raw tracks.
+- The global route's own usage by gcell (runs record, occupancy picture)
+  is highest in the spine's west and east thirds and on M6 over the
+  central macros. Its usage counts the grid's via pads as well, so it
+  reads about twice the wire count and only shows where the spine is
+  busiest.
+- The map's 520 flops sit at the east end of the spine (x 149 to 195 um),
+  beside the update path that reads them too, and the L1 select registers
+  at x 123 to 145 um, not at the west end that section Bank rows and spine
+  gives. The L2 broadcast registers sit at the west end (x 12 to 28 um).
+- Worst paths by class at SS (func), with the length of the path through
+  its pins: map read and bank select +60.7 ps (128 um), key broadcast to
+  L3 +109.4 ps (138 um), SRAM read to L4 +159.6 ps, decode and compare
+  +97.3 ps (117 um), result merge +69.0 ps (90 um), lookup inputs +218.7
+  ps, result outputs +134.6 ps, update inputs +148.0 ps, ``update_ready``
+  +107.6 ps, the ring-to-core crossing +50.7 ps (79 um, the worst path of
+  the block), the header bus from H0 to H1 +462.5 ps (161 um) and to its
+  outputs +103.6 ps. Scan shift has over 2.6 ns. Hold at FF is +7.1 ps at
+  worst, on a scan path.
+
+Outline
+-------
+
+We take the goal's outline and no less:
+
+- Die (0, 0) to (209.034, 133.380) um, 27,881.0 um^2. The core keeps
+  release 1.0's margins, (1.512, 1.080) to (207.522, 132.300) um: 486 rows
+  of 0.27 um and 3,815 sites, 27,032.6 um^2.
+- The floorplan reads 5,120 um^2 of cells (after the scan swap, 58 um^2 of
+  spares aside) and 11,236 um^2 of macros, 60.5% of the core, against
+  53.8% in release 1.0.
+- The macro rows, their orientations and the snapping of each row to the
+  nearest row boundary that puts the macro pins on M4 tracks are
+  unchanged. The header strips are held at their least height (4.0 um)
+  and the spine takes the rest (``TRE_SPINE_TARGET`` 39 um). The south row
+  stays at y 6.48 um and the north row snaps down to 85.32 um. That
+  gives a south strip of 5.40 um, a spine of 36.84 um (48.48 to 85.32 um)
+  and a north strip of 4.98 um.
+
+Every row that the outline loses is a spine row, since the strips are at
+their least and the macro rows are fixed. The next smaller outline that
+keeps the macro pins on M4 tracks is 2.16 um shorter (eight rows) and
+would leave a 34.68 um spine, in which the busiest M4 section of release
+1.0 would need 98% of the derated tracks. We stop at the goal,
+because the first run at this outline already left 13 edges over the
+derated capacity with release 1.0's settings, and the closure margin of
+the smaller spine would go to detours in the spine.
+
+What leaves the spine
+---------------------
+
+The channels and the strips have rows to spare (17 to 32% full), and the
+spine must lose about 1,100 um^2 of logic to stay near release 1.0's 45%
+at 36.84 um, and the wires of its busiest M4 section about a fifth to stay
+within the derated tracks. We expect placement to move both, since every
+unit that crowds the spine has its other end in a channel or a strip:
+
+- The L3 slot muxes, key registers and mouth gates of each bank go into
+  the channel mouth. The channel cap stays at 55% during global
+  placement, which keeps the rows beside the pin columns below the
+  density at which the pin columns' wires are blocked. The read flops stay
+  fixed beside their macro pins.
+- The copy buffer's read side and the result gathering move toward the
+  channels they read.
+- The header stages stay in the strips, whose rows at 4.98 and 5.40 um
+  hold their flops and buffers.
+
+The spine's edge strips, 6 um under each macro row, were held at 35% in
+release 1.0 to keep the mouth logic from packing along them. In a spine of
+36.84 um they are a third of the rows, so they may fill to 45%. Placement
+aims its swelling at 0.72 of the derated capacity, as in the grade, to
+spread the spine's west half, where the map read, the lookup front end
+and the migration engine meet the key broadcast.
+
+Pins
+----
+
+Ports and pin order are release 1.0's, and the pin script spreads each
+edge's ports over the tracks of the spine, 2 um in from its edges:
+
+- West: 268 pins on M4 at 0.096 um (two tracks), y 54.06 to 79.69 um. A
+  pin moves by up to 13.97 um against release 1.0 (``result1_valid``).
+- East: 193 pins on M4 at 0.144 um (three tracks), y 53.05 to 80.70 um. A
+  pin moves by up to 16.80 um (``scan_out[7]``).
+- South and north: the 513 header pins of each edge at release 1.0's x
+  and layer (M5), the north ones at the new top edge.
+
+The floorplan check in CI holds the header pins to release 1.0's x, layer
+and edge, and every pin to its edge and order there.
+
+Power grid
+----------
+
+The grid script is unchanged. Its straps are set by pitch, so the M9
+straps keep their places and the M8 straps run 5.4 um apart over the
+shorter core. The macros' stacks are those of release 1.0. Every M9 strap
+is held at the rail, so the drop follows the current density: the same
+power in a core 10.7% smaller gives about 0.46% / 0.893 = 0.52% per rail.
+That is within the 2% limit but over the 0.5% that the integration note
+keeps for the block (section What the pipe must provide), so sign-off's
+figure at the workload's activity decides, and the note gives it.
+
+Spare cells
+-----------
+
+The spare script of release 2.0 places clusters of nine gate functions,
+both ties and a scan flop, each region within 25 um of every row point:
+41 clusters, 369 gates and 42 flops, about 1.0% of the placed cells.
+
+Routing
+-------
+
+The layer adjustments stay at 0.20 on M4 and 0.15 on M6, as in releases
+1.0 and 2.0. Global routing runs with the grade's extraction-rule
+estimates and reads the constraints again before each repair, and the
+hold margin stays at 12 ps.
+
+Timing classes that move
+------------------------
+
+We estimate each change from the length of the class's worst path at
+about 1 ps per um of buffered wire at SS.
+
+- Key broadcast to L3 and result merge: the spine's middle line moves
+  from y 74.46 to 66.90 um, so each bank row is 7.56 um nearer it, and the
+  north row 15.12 um nearer the south. The paths along the spine keep
+  their length, so we expect no loss and up to 8 ps of gain.
+- Map read and bank select: the path runs along the spine from the west
+  port registers to the map and select at the east, and should keep its
+  +60 ps, less any detour in the denser spine (we allow 20 ps). The same
+  map bits feed the update port register and the update window (+81.3
+  and +75.9 ps in release 1.0), which take the same loss. L1 can't take
+  a second cycle, since a flip must apply to the very next lookup.
+- The ring-to-core crossing, bounded by one core period, runs in the east
+  end and should keep its +50 ps.
+- Lookup and result ports: the west pins span 25.6 um instead of 38.5 um,
+  which moves no pin by more than 12 um. The ports keep over 100 ps.
+- Update ports and ``update_ready``: the east pins move by at most 14 um,
+  with over 100 ps to spare.
+- Header bus: each bit's path from H0 to H1 is 15.93 um shorter.
+- Hold at FF: the clusters are denser, so more short paths need padding.
+  The 12 ps margin and the grade's estimates stay. Release 1.0 lost 3.8 ps
+  from the flow's +7.1 ps to sign-off's +3.3 ps, and we expect as much.
+
+Scan
+----
+
+The scan script stitches the chains afresh. The core flops and the 42
+spare flops give seven chains of 1,067 or 1,068 flops on ``clk`` (release
+1.0: 1,053), and the ring chain holds 77. Chains 0, 3 and 7 end
+inverted at their ``scan_out``, the others true; the chain report gives
+each, and the scan shift check in ``make signoff`` shifts through every
+chain of the final netlist.
+
+The layout's own figures by class are in the runs record (Compact
+derivative, section Timing by class).
