@@ -215,6 +215,24 @@ fast corner`_.
      - (incremental)
      - 0
      - 5,930
+   * - compact derivative, first run (`Compact derivative (release 3.0)`_)
+     - global route
+     - 38,565
+     - +24.1
+     - 0
+     - 
+     - 13 edges
+     - 
+     - 5,876
+   * - compact derivative, working build (`Compact derivative (release 3.0)`_)
+     - GDS, sign-off
+     - 39,160
+     - +49.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 6,013
 
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst
@@ -234,3 +252,4 @@ fast corner`_.
 .. include:: tre_1100.rst
 .. include:: bench_timing.rst
 .. include:: tre_1100_eco.rst
+.. include:: tre_compact.rst
