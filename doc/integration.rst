@@ -246,3 +246,33 @@ against release 2.0's 131.659 mW, both sign-off estimates from one run
 Of the 423 spare gates, release 2.1 uses 44 in 11 clusters; 379 gates and
 all 48 spare flops remain for later changes. Five high tie cells whose
 last gate was used drive nothing and have no net in the parasitics.
+
+Compact derivative (release 3.0)
+================================
+
+Release 3.0 is release 2.1's block at 1.0 GHz in a shorter outline, for a
+pipe whose stages are 133.38 um tall. Its figures below come from the
+working build (runs record, Compact derivative); its release run has not
+been made yet.
+
+- Outline: 209.034 by 133.380 um (27,881 um^2), 15.930 um shorter than
+  releases 1.0 to 2.1 and as wide. The abstract is written with the other
+  views (``make compact-views``).
+- Header bus: every ``header_in`` and ``header_out`` pin at release 1.0's
+  x on M5, so stages still abut south to north. The ``header_out`` pins
+  sit at the new top edge.
+- West and east pins: the same ports, layer (M4) and order along each
+  edge, spread over the spine. West pins lie at y 54.06 to 79.69 um, 0.096
+  um apart; east pins at y 53.05 to 80.70 um, 0.144 um apart. A pin moves
+  by up to 14.0 um (west) and 16.8 um (east) against release 1.0.
+- What stays the same for the pipe: release 2.1's function, ``CONFIG``
+  reading 0x0018, the 7-cycle lookup latency, the port budgets and clocks
+  of section What the pipe must provide, the ring, and the resets.
+- Power 120.2 mW on the workload at TT (release 1.0: 119.4 mW). The drop
+  is 0.42% on VDD and 0.44% on VSS with every M9 strap held at the rail,
+  within the block's 0.5% share. Both are estimates, since each SRAM is
+  taken as 4 mW.
+- Supply: 41 VDD and 40 VSS M9 straps over the shorter height.
+- Scan: eight chains restitched for this layout, seven on ``clk`` of
+  1,067 or 1,068 flops and one on ``ring_clk`` of 77. Chains 0, 3 and 7
+  end inverted at ``scan_out``, the others true.
