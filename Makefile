@@ -1060,3 +1060,43 @@ compact-measure:
 	   echo "(every 10 um here; every 5 um in $(MEASURE_OUT)/spine_wires.txt)"; echo; \
 	   echo "GLOBAL ROUTE USAGE BY GCELL (5_1_grt.odb, the router's own capacity and usage)"; cat $(MEASURE_OUT)/occupancy.txt; } > $(MEASURE_RECORD)
 	@echo "compact-measure: $(MEASURE_OUT)/regions.txt $(MEASURE_OUT)/spine_wires.txt $(MEASURE_PICTURE) $(MEASURE_RECORD)"
+
+# TRIAL: MAP REGION (design review, C1)
+# The derivative's placement and tree again from its synthesis, in a flow folder of its
+# own, with the map's registers held to the spine west of the middle
+# (flow/tre_compact_map_region.mk); no release target runs it. The worst setup paths from
+# the map, to the bank select and of all are timed at the tree with placement estimates on
+# the derivative's layout and on the trial's, and then the trial's global route runs, whose
+# overflow check ends the target, after its congestion picture is drawn as
+# congestion-picture draws a release's.
+# TRE_MAP_REGION="x1 y1 x2 y2" on the command line moves the region (in um), with a flow
+# folder and picture of its own named by TRIAL_MAP_FLOW and TRIAL_MAP_PICTURE.
+TRIAL_MAP_FLOW    ?= $(COMPACT_BUILD)/trial_map_region
+TRIAL_MAP_PICTURE ?= runs/tre_compact_trial_map_congestion.png
+TRIAL_MAP_RUN   = $(MAKE) --no-print-directory $(COMPACT_SETTINGS) FLOW_BUILD=$(TRIAL_MAP_FLOW) \
+                  FLOW_CONFIG=flow/tre_compact_map_region.mk
+define unit_paths
+	LIB_FILES="$(SLOW_LIBS)" ODB_FILE=$(1)/results/4_cts.odb SDC_FILE=constraints/tre_func.sdc \
+	    RC_FILE=$(PLATFORM_COPY)/setRC.tcl REPORT_FILE=$(2) FROM_CELLS='u_map.*' TO_CELLS='u_select.*' LABEL="$(3)" \
+	    $(run_pnr) flow/unit_paths.tcl > $(2:.txt=.log) 2>&1 || { tail -20 $(2:.txt=.log); exit 1; }
+endef
+
+.PHONY: compact-trial-map-region
+compact-trial-map-region: compact-cts
+	rm -rf $(TRIAL_MAP_FLOW)
+	mkdir -p $(TRIAL_MAP_FLOW)/results $(TRIAL_MAP_FLOW)/stamps $(TRIAL_MAP_FLOW)/reports
+	cp -pr $(COMPACT_FLOW)/synth $(TRIAL_MAP_FLOW)/
+	cp -p $(COMPACT_FLOW)/results/1_* $(TRIAL_MAP_FLOW)/results/
+	cp -p $(addprefix $(COMPACT_FLOW)/stamps/,platform.done synth.sum synth.done) $(TRIAL_MAP_FLOW)/stamps/
+	$(TRIAL_MAP_RUN) cts
+	$(call unit_paths,$(COMPACT_FLOW),$(TRIAL_MAP_FLOW)/reports/unit_paths_release.txt,release 3.0 layout)
+	$(call unit_paths,$(TRIAL_MAP_FLOW),$(TRIAL_MAP_FLOW)/reports/unit_paths_trial.txt,map region trial)
+	@status=0; $(TRIAL_MAP_RUN) grt || status=$$?; \
+	DEF_FILE=$(TRIAL_MAP_FLOW)/results/5_1_grt.def MACRO_NAME=fakeram_256x64 IMAGE_FILE=$(TRIAL_MAP_PICTURE) \
+	    IMAGE_RESOLUTION=0.3 CONGESTION_FILE=$(TRIAL_MAP_FLOW)/reports/congestion_post_recover_power.rpt \
+	    GRT_SUMMARY=$(TRIAL_MAP_FLOW)/reports/5_1_grt_summary.txt \
+	    LEF_FILES="$(PLATFORM_COPY)/lef/fakeram_256x64.lef $(wildcard $(PLATFORM_COPY)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
+	    klayout -zz -r flow/congestion_picture.py || exit 1; \
+	test $$(stat -c %s $(TRIAL_MAP_PICTURE)) -lt 204800 || { echo "trial: $(TRIAL_MAP_PICTURE) is over 200 kB"; exit 1; }; \
+	echo "trial: $(TRIAL_MAP_PICTURE), $(TRIAL_MAP_FLOW)/reports/unit_paths_release.txt and unit_paths_trial.txt"; \
+	exit $$status
