@@ -1081,8 +1081,8 @@ define unit_paths
 	    $(run_pnr) flow/unit_paths.tcl > $(2:.txt=.log) 2>&1 || { tail -20 $(2:.txt=.log); exit 1; }
 endef
 
-.PHONY: compact-trial-map-region
-compact-trial-map-region: compact-cts
+.PHONY: compact-map-trial
+compact-map-trial: compact-cts
 	rm -rf $(TRIAL_MAP_FLOW)
 	mkdir -p $(TRIAL_MAP_FLOW)/results $(TRIAL_MAP_FLOW)/stamps $(TRIAL_MAP_FLOW)/reports
 	cp -pr $(COMPACT_FLOW)/synth $(TRIAL_MAP_FLOW)/

@@ -1,7 +1,7 @@
 # TRIAL: MAP REGION (design review, C1)
 # The compact derivative's settings, with the map's registers held during global
 # placement to an inclusive region of the spine's rows west of the middle, near the bank
-# select that reads them. Only make compact-trial-map-region uses it; no release does.
+# select that reads them. Only make compact-map-trial uses it; no release does.
 include $(dir $(lastword $(MAKEFILE_LIST)))tre_compact.mk
 
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/map_region.tcl
