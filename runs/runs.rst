@@ -233,6 +233,33 @@ fast corner`_.
      - 0
      - 0
      - 6,013
+   * - release 3.0 on 492e260, compact derivative (`Compact derivative (release 3.0)`_, section Release run)
+     - GDS, sign-off
+     - 39,160
+     - +49.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 6,013
+   * - compact derivative, map region x 20 to 110 um (`Map region trials (design review, C1)`_)
+     - global route
+     - 40,813
+     - +20.5
+     - 0
+     - 
+     - 3,996 edges
+     - 
+     - 6,044
+   * - compact derivative, map region x 60 to 74 um (`Map region trials (design review, C1)`_)
+     - global route
+     - 40,172
+     - +16.2
+     - 0
+     - 
+     - 438 edges
+     - 
+     - 6,016
 
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst

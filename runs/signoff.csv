@@ -53,6 +53,24 @@ tre_1100_eco,setup_slack_ns,0.033989
 tre_1100_eco,synth_cells,29585
 tre_1100_eco,timed_endpoints,33810
 tre_1100_eco,wire_length_um,537591
+tre_compact,bench_cycles,7131
+tre_compact,bench_lookup_latency_cycles,7
+tre_compact,bench_lookup_latency_spread_cycles,0
+tre_compact,bench_lookups_per_kcycle,2000
+tre_compact,bench_migration_idle_cycles,256
+tre_compact,cell_area_um2,6013.14
+tre_compact,core_area_um2,27032.6
+tre_compact,die_area_um2,27881
+tre_compact,excepted_endpoints,2776
+tre_compact,exceptions,8
+tre_compact,hold_slack_ns,0.004148
+tre_compact,max_delays_ns,1
+tre_compact,period_ns,1
+tre_compact,power_mw,120.162
+tre_compact,setup_slack_ns,0.049117
+tre_compact,synth_cells,29259
+tre_compact,timed_endpoints,33798
+tre_compact,wire_length_um,570187
 tre_eco,bench_cycles,7131
 tre_eco,bench_lookup_latency_cycles,7
 tre_eco,bench_lookup_latency_spread_cycles,0

@@ -2,10 +2,11 @@ Compact derivative (release 3.0)
 ================================
 
 Release 2.1's patched copy at 1.0 ns, laid out from synthesis in a die of
-209.034 by 133.380 um (plan, section Compact derivative). Every run below
-was made in the working build on the sources of commit c685c6e, with
-eight threads. No clean-checkout release run of the derivative has been
-made yet, so none of these figures is a release figure.
+209.034 by 133.380 um (plan, section Compact derivative). The runs up to
+section Sign-off were made in the working build on the sources of commit
+c685c6e, with eight threads. The release run (section Release run) on
+commit 492e260 rebuilt the same layout from nothing, to the same DEF, and
+its figures are the release's.
 
 Measurements
 ------------
@@ -140,13 +141,122 @@ unchanged), the abstract's bad-input cases and the floorplan check on the
 final layout. ``tre_compact_layout.png`` is the layout with the 411
 spare cells marked.
 
+Release run
+-----------
+
+Release 3.0 is commit 492e260. A clean checkout of it beside the
+project's own, with an empty build folder, ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--record``. It took 3 h 05 min and exited 0. It rebuilt
+releases 1.0, 1.1, 2.0 and 2.1 to their released DEFs byte for byte
+(digests f54e6650, 1dae1d0d, 5640d1b5 and e31a3f8f), and the derivative
+from synthesis to DEF digest e430effd, the working build's DEF. The
+sign-off command ran on the five configurations in turn::
+
+    SIGNOFF PASS tre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tre_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tre_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tre_1100_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       2 of 2 items passed, 160 s
+    PASS  equiv        6 of 6 items passed, 170 s
+    PASS  slack        36 of 36 items passed, 200 s
+    PASS  routing      5 of 5 items passed, 873 s
+    PASS  bench        16 of 16 items passed, 1951 s
+    PASS  coverage     3 of 3 items passed, 1980 s
+    PASS  gatesim      24 of 24 items passed, 1996 s
+    PASS  power        4 of 4 items passed, 2051 s
+    PASS  drc          3 of 3 items passed, 2053 s
+    PASS  ir           2 of 2 items passed, 2140 s
+    PASS  mutants      2 of 2 items passed, 2620 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS tre_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The run wrote the derivative's 18 figures to ``runs/signoff.csv``; the
+rows of the four earlier releases came out unchanged. The derivative's
+figures are those of section Sign-off:
+
+- setup at SS +49.1 ps (func), worst on a path inside the map (table 1's
+  descriptor to table 0's), and +66.9 ps (shift); hold +4.1 ps at FF on
+  ``lookup0_key[2]``, and +26.0 ps at SS;
+- frozen ports and pin order: 0 changes against release 1.0's DEF;
+- 120.16 mW on the workload, drop 0.42% on VDD and 0.44% on VSS
+  (estimates: typical-only SRAM view, 4 mW per SRAM);
+- die 27,881 um^2 (goal at most 27,881), core 27,033 um^2, cells
+  6,013.1 um^2, 29,259 cells after synthesis, wire 570,187 um;
+- 2,000 lookups per 1,000 cycles, latency 7 cycles with spread 0,
+  migration in 256 idle cycles;
+- lines 98.5% (660 of 670) and branches 98.0% (245 of 250); mutants 29 of
+  30 and 20 of 20 in control logic. The survivor is draw 28, the
+  ``engine_table`` mutant that releases 1.1 to 2.1 leave too
+  (specification, section Verification plan, and runs record, Mutants).
+
+The project's own checks on all five layouts passed in the same run: scan
+shift through every chain (on the derivative, eight chains of 1,067 or
+1,068 flops on ``clk`` and 77 on ``ring_clk``, every scan_out bit and
+flop value right), the four-state check, the withdrawn macro, the views
+read (29, 29, 41, 41 and 42 checks), release 2.1's change cases, and on
+the derivative the abstract's bad-input cases, the floorplan check on the
+final layout (header pins and pin order of release 1.0, 60.5% at the
+floorplan) and the hold buffers by interface (2,043, all classified).
+
+``signoff run signoff/tre_compact.toml -j 8 --release --out
+build/signoff/tre_compact_release`` on the same build then compared the
+figures with the new row::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tre_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Map region trials (design review, C1)
+-------------------------------------
+
+After the release run, two placements of the derivative judged whether
+the map read and bank select gains from holding the map's 528 registers
+near the bank select. ``make compact-map-trial THREADS=8`` places the
+derivative again from its synthesis with ``flow/tre_compact_map_region.mk``:
+the release settings, and an inclusive region in the spine's full rows
+(y 49.68 to 84.24 um) that holds every register of ``u_map``
+(``TRE_MAP_REGION``). It times the worst setup paths from the map, to the
+bank select and of all at the clock tree with placement estimates, on the
+release layout and on the trial's (``flow/unit_paths.tcl``), then routes
+globally and draws the congestion. Each trial's floorplan DEF equals the
+release's (digest 8574f31d), and the same trial at seven threads gave the
+same figures.
+
+=====================  ============  ============  ============  ============  ===============
+layout                 from the map  to the bank   all paths     global route  over derated
+                       (tree, ps)    select (ps)   (tree, ps)    setup (ps)    capacity
+=====================  ============  ============  ============  ============  ===============
+release 3.0            +40.7         +43.8         +40.7         +23.5         0
+region x 20 to 110 um  +41.5         +54.3         +41.5         +20.5         3,996 edges
+region x 60 to 74 um   +52.3         +66.4         +47.3         +16.2         438 edges
+=====================  ============  ============  ============  ============  ===============
+
+The placer treats an inclusive region as a fence: it kept other cells out
+of it. The first region, 90 um wide, held 762 cells (209 um^2, the map's
+528 registers and legalized strays) where the release layout has 8,318
+(1,307 um^2). The rest of the spine's logic was pushed out of it, and the
+global route overflowed over the middle macro columns and the spine
+between them, x about 88 to 124 um, from the south edge to the north,
+tightest at the region's east edge (``tre_compact_trial_map_congestion.png``);
+the map's registers sat at the region's east end, x 70 to 110 um, pulled
+by the ring and migration logic. The second region, 14 um wide (484 um^2 of rows, the registers at
+40%), took the registers at the density of the release layout and kept
+out the 175 um^2 of other logic that stood there. It gained 22.6 ps on the
+bank select at the tree and 6.6 ps on the block's worst path, but the
+map's outputs and inputs leave it through its two sides, and the global
+route overflowed along both edges, x about 57 to 64 and 72 to 75 um,
+across the spine's height
+(``tre_compact_trial_fence_congestion.png``), and its setup at global
+route was 7.3 ps below the release's. Neither was routed in detail, and
+release 3.0 keeps its placement. A guide that lets other cells stay
+among the map's registers is what the finding needs; this placer offers
+none that does, and no wider fence, which would keep more logic out of the
+spine, was tried.
+
 Not done
 --------
 
-- The clean-checkout release run of ``make signoff`` with the
-  derivative, which writes its record row: started on commit cfcae47 and
-  stopped after a minute, since it takes about three hours and would not
-  have ended within this working session.
-- No placement region for the map and select and no fence for the port
-  registers (design review, C1 and C2).
+- No region for the map that leaves room for other cells, and no fence
+  for the port registers (design review, C1 and C2); two fenced regions
+  for the map were judged at global route and overflowed (section Map
+  region trials).
 - No spare-cell change was tried on the derivative's layout.
