@@ -584,10 +584,13 @@ Its findings, C1 to C8, and what answers each:
      - Plan corrected (map and L2 places, the update paths named). No
        region was added: L1 keeps its one cycle and meets with margin,
        +49.1 ps at sign-off being the block's worst setup slack, on a map
-       path. A placement region for the map and select is listed as not
-       tried.
-     - Sign-off slack (runs record, Compact derivative); the bench's
-       flip-then-lookup runs on the netlist (sign-off gatesim)
+       path. Two regions for the map's registers, tried after the
+       release, gained up to 22.6 ps on the bank select at the tree but
+       overflowed at global route, since the placer keeps other cells out
+       of a region; release 3.0 keeps its placement.
+     - Sign-off slack (runs record, Compact derivative (release 3.0));
+       the bench's flip-then-lookup runs on the netlist (sign-off
+       gatesim); ``make compact-map-trial`` (section Map region trials)
    * - C2
      - Port registers left the spine as well: 12 lookup flops, 16 update
        flops and 76 of 144 write-bus flops. ``lookup0_key[2]`` runs 55 um

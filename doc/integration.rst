@@ -251,9 +251,9 @@ Compact derivative (release 3.0)
 ================================
 
 Release 3.0 is release 2.1's block at 1.0 GHz in a shorter outline, for a
-pipe whose stages are 133.38 um tall. Its figures below come from the
-working build (runs record, Compact derivative); its release run has not
-been made yet.
+pipe whose stages are 133.38 um tall. Its figures below come from its
+release run (runs record, Compact derivative (release 3.0), section Release
+run), which gave the working build's layout again.
 
 - Outline: 209.034 by 133.380 um (27,881 um^2), 15.930 um shorter than
   releases 1.0 to 2.1 and as wide. The abstract is written with the other
