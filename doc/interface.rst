@@ -346,12 +346,13 @@ cycle t reads its banks in the slot of cycle t+3. Then:
   flip as well.
 - When no earlier update is still in the update path (accepted and not yet
   written) and no flip of the table is being prepared, w is the first cycle
-  from a+4 on such that no served lookup of the update's table was presented
-  in cycle w-3. With the target banks free and the path empty, the earliest
-  and latest write time are therefore both a+4.
+  from a+4 on such that no served lookup presented in cycle w-3 reads a
+  target bank of the update (no lookup reads a bank that only the inactive
+  version names). With the target banks free and the path empty, the
+  earliest and latest write time are therefore both a+4.
 - There is no latest write time. A table that is looked up in every cycle
-  holds its updates until the key generator leaves a cycle free (see Key
-  generator obligation).
+  holds its updates to the banks that its active version names until the
+  key generator leaves a cycle free (see Key generator obligation).
 - During the drain before a flip, a double write of the table is written to
   the inactive bank only. A lookup returns it from the first lookup
   presented in the flip cycle F or later, and never before.
@@ -578,8 +579,9 @@ frame.
 
 The crossing is idle when the node's request to the core is low and the
 core's acknowledge, as seen on ``ring_clk``, is low. It becomes busy in the
-ring cycle after a data flit starts an access, so a second frame sent right
-behind the first to the same node is answered busy. A read request
+ring cycle after a data flit starts an access and stays busy for five ring
+cycles, so a second frame sent right behind the first to the same node is
+answered busy. A read request
 discards buffered data that was not fetched.
 
 "Done" on a write or read request means that the node took the access, not
@@ -613,6 +615,12 @@ steady by the core side while the acknowledge is high.
   waits for the other's idle level before it starts again. A request still
   high when a core reset ends is therefore executed once after the reset, on
   the reset state, whether or not it was executed before.
+
+If the ring edge that takes an access's data flit falls in core cycle c, the
+core executes the access in cycle c+2, or in c+3 when the request
+synchronizer samples the request as it rises. With the clocks of section
+Ports, a header that arrives in the five ring cycles after that data flit is
+answered busy, and a later one finds the crossing idle.
 
 
 Register map
@@ -655,7 +663,8 @@ to them, or to read-only registers, are ignored.
      - 0x0000
      - 15:12 result code of the last descriptor write or command, 11:9
        engine state (0 idle, 1 wait, 2 copy, 3 drain), 8:0 copy pointer (0
-       to 256)
+       to 256, set to 0 by an accepted MIGRATE and kept until the next one,
+       so 256 after a migration; a FLIP leaves it)
    * - 0x23
      - ``MIG_TARGET``
      - r
@@ -1003,7 +1012,8 @@ Where requests meet
    * - two ports on different tables in one cycle
      - both served
    * - an update to a busy table (looked up in every cycle)
-     - waits in the issue window until a cycle free of lookups of that table
+     - waits in the issue window until a cycle in which no lookup reads its
+       target banks
    * - MIGRATE or FLIP during a migration
      - MIGRATE: engine busy. FLIP of the migrating table: table busy. FLIP of
        another table: engine busy
@@ -1032,8 +1042,8 @@ Where requests meet
 Key generator obligation
 ========================
 
-An update is written only in a cycle in which no lookup of its table
-reaches the banks. A table that is looked up in every cycle therefore
+An update is written only in a cycle in which no lookup reads its target
+banks. A table that is looked up in every cycle therefore
 starves its own updates, and once four such updates wait in the issue window
 the update port stops for every table. A migration copies one row of its
 source bank per free cycle of that bank. The key generator must leave a
