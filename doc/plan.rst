@@ -308,9 +308,12 @@ inactive slot of its table and way from the map. The entry leaves U1 at the
 end of a cycle in which it is not held and one of these holds:
 
 - Both slots are 15. The entry is dropped and counted.
-- The issue window holds fewer than four entries at the start of the cycle.
-  The entry enters the window with its active bank and, if the inactive
-  slot names a different bank, its inactive bank.
+- The issue window holds fewer than four entries at the start of the
+  cycle, or it holds four and one of them is chosen for the write bus in
+  the cycle. The entry enters the window with its active bank and, if the
+  inactive slot names a different bank, its inactive bank. In a full window
+  it takes the place of the chosen entry, so up to three updates waiting
+  on busy banks leave the port at one update per cycle, and four stop it.
 
 An entry is held while a flip of its table is being prepared (the drain,
 section Migration engine). Because U1 reads the map in the cycle the entry
@@ -1145,7 +1148,7 @@ receive the shared bus signals and pick their own bit of the per-bank ones.
      - 1
      - ``tre_update_window``
      - ``tre_update_resolve``
-     - reg (fewer than four entries)
+     - comb (fewer than four entries, or an entry eligible for issue)
    * - ``u0_valid``, ``u0_table``, ``u0_way``, ``u0_row``, ``u0_key``,
        ``u0_action``
      - 1, 3, 3, 8, 96, 24
