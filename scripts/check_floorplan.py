@@ -49,16 +49,28 @@ class CannotRun(Exception):
 
 
 class Report:
-    def __init__(self, expected):
+    def __init__(self, expected, pending=None):
         self.expected = set(expected)
         self.failed = []
+        self.missed = []
         self.expected_seen = set()
+        self.pending = pending or {}
 
-    def item(self, name, passed, text, reason=None):
+    def item(self, name, passed, text, reason=None, figure=None):
         if not passed and reason and reason in self.expected:
             self.expected_seen.add(reason)
             print(f"XFAIL {name}: {text} (expected: {reason})")
             return
+        # A miss of a target stands as a listed miss only while its pending row gives the measured figure
+        row = self.pending.get(name)
+        if not passed and row is not None and figure and figure in row:
+            self.missed.append(name)
+            print(f"MISS {name}: {text} (listed: {row})")
+            return
+        if row is not None:
+            needed = "be removed, as the target is met" if passed else (f"give the measured {figure}" if figure else "go, as this item is never listed")
+            text += f"; its pending row must {needed}: {row}"
+            passed = False
         print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
         if not passed:
             self.failed.append(name)
@@ -67,9 +79,28 @@ class Report:
         for reason in sorted(self.expected - self.expected_seen):
             print(f"FAIL expect: {reason} was expected and did not occur (drop --expect {reason})")
             self.failed.append(reason)
-        verdict = "FAIL" if self.failed else "PASS"
-        print(f"check_floorplan: {verdict}" + (f", {len(self.failed)} items: {', '.join(self.failed)}" if self.failed else ""))
+        for name in sorted(set(self.pending) - set(self.missed) - set(self.failed)):
+            print(f"FAIL {name}: a pending row names an item that this check does not judge")
+            self.failed.append(name)
+        verdict = "FAIL" if self.failed else "LISTED MISS" if self.missed else "PASS"
+        line = f"check_floorplan: {verdict}" + (f", {len(self.failed)} items: {', '.join(self.failed)}" if self.failed else "")
+        if self.missed:
+            line += f"; {len(self.missed)} targets missed and listed in the pending list: {', '.join(self.missed)}"
+        print(line)
         return 1 if self.failed else 0
+
+
+def pending_rows(path, name):
+    """Rows NAME:ITEM of a pending list, by item."""
+    if not path.is_file():
+        raise CannotRun(f"no pending list {path}")
+    rows = {}
+    for line in path.read_text().splitlines():
+        key, _, reason = line.strip().partition(" ")
+        parts = key.split(":")
+        if len(parts) == 2 and parts[0] == name:
+            rows[parts[1]] = reason.strip()
+    return rows
 
 
 # FLOW SETTINGS
@@ -154,7 +185,7 @@ def check_outline(report, block, values, aspect):
         setting = 1 / float(values["CORE_ASPECT_RATIO"])
         passed &= abs(setting / aspect - 1) <= ASPECT_TOLERANCE
         text += f"; CORE_ASPECT_RATIO gives width/height {setting:.4f}"
-    report.item("outline", passed, text)
+    report.item("outline", passed, text, figure=f"{ratio:.3f}")
 
 
 def check_utilization(report, block, values, stage, target):
@@ -183,7 +214,7 @@ def check_utilization(report, block, values, stage, target):
     if values.get("CORE_UTILIZATION") and not values.get("DIE_AREA"):
         passed &= abs(float(values["CORE_UTILIZATION"]) - target) <= UTILIZATION_TOLERANCE
         text += f"; CORE_UTILIZATION = {values['CORE_UTILIZATION']}"
-    report.item("utilization", passed, text)
+    report.item("utilization", passed, text, figure=f"{percent:.1f}%")
 
 
 # MACROS
@@ -535,10 +566,13 @@ def main():
                         help=f"space between the macro rows (default {SPINE_UM[0]:g} {SPINE_UM[1]:g})")
     parser.add_argument("--header-pins-like", type=Path, metavar="DEF",
                         help="DEF whose header pin x, layers and edges, and whose pin order, the placed DEF must keep")
+    parser.add_argument("--pending", type=Path, metavar="FILE",
+                        help="pending list whose rows NAME:ITEM list a missed target with its measured figure")
+    parser.add_argument("--pending-name", default="floorplan-check", metavar="NAME", help="name of this check in the pending rows")
     arguments = parser.parse_args()
 
-    report = Report(arguments.expect)
     try:
+        report = Report(arguments.expect, pending_rows(arguments.pending, arguments.pending_name) if arguments.pending else None)
         values = settings(arguments.config)
         lefs = arguments.lef or lef_files(values)
         _, block = load(lefs, arguments.def_path)

@@ -20,3 +20,12 @@ gds = "$layout/6_final.gds"
 start = "build/flow/results/6_final.def"
 keep = ["ports", "pin_order"]
 reason = "a shorter layout of release 2.1's function, pin for pin in release 1.0's order"
+
+# OUTLINE TARGET OF THE REQUIREMENTS
+# Width 1.4 times the height, within the floorplan check's 1%. The shorter outline keeps
+# release 1.0's width in 10.7% less area and misses it (tb/pending).
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.386
+max = 1.414

@@ -57,6 +57,25 @@ compact compact_tall 1 "outline"
 compact compact_good 2 "" --header-pins-like "$scratch/none.def"
 expect compact_good 1 "outline spine utilization"
 
+# OUTLINE TARGETS MISSED AND LISTED
+# The derivative held to the release outline's width 1.4 times the height and 52%. A miss
+# passes only while its pending row gives the measured figure, and a row of a met target fails.
+printf '%s\n' "compact-floorplan-check:outline width 1.567 times the height" \
+    "compact-floorplan-check:utilization 59.0% at the floorplan" > "$scratch/pending"
+printf '%s\n' "compact-floorplan-check:outline width 1.5 times the height" \
+    "compact-floorplan-check:utilization 59.0% at the floorplan" > "$scratch/pending_stale"
+printf '%s\n' "compact-floorplan-check:pin_order moved" > "$scratch/pending_other"
+listed() {
+    compact "$@" --aspect 1.4 --utilization 52 --pending-name compact-floorplan-check
+}
+
+listed compact_good 1 "outline utilization"
+listed compact_good 0 "" --pending "$scratch/pending"
+listed compact_good 1 "outline" --pending "$scratch/pending_stale"
+listed compact_good 1 "outline pin_order utilization" --pending "$scratch/pending_other"
+compact compact_good 1 "outline utilization" --pending "$scratch/pending" --pending-name compact-floorplan-check
+listed compact_good 2 "" --pending "$scratch/none"
+
 if [ "$failures" -ne 0 ]; then
     echo "check_floorplan tests: $failures failed"
     exit 1
