@@ -13,20 +13,23 @@ export CORE_AREA = 1.512 1.080 207.522 132.300
 export TRE_SPINE_TARGET = 39.0
 export TRE_STRIP_LEAST  = 4.0
 
-# The spine's edge strips, under the macro rows, keep their 6 um but may fill to 45%, not
+# The spine's edge strips, under the macro rows, keep their 6 um but may fill to 40%, not
 # 35%. In a spine of 39 um the two strips hold a third of its rows, and at 35% they pushed
 # the mouth logic and the migration buffer into the middle, where the first global route
 # (at 35%) left 13 horizontal edges over by one track west of the centre.
-export TRE_SPINE_EDGE_DENSITY = 45
+export TRE_SPINE_EDGE_DENSITY = 40
 
 # Spare gates and flops for metal-only ECOs, fixed after the power grid, as in the grade
 export POST_PDN_TCL = $(FLOW_DIR)/tre_1100_grid.tcl
 
 # PLACEMENT
-# The placer swells cells from 0.72 of the derated capacity, as in the grade, to spread
-# the west half of the spine, where the map, the lookup front end and the migration
-# engine meet the key broadcast.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.72
+# The placer swells cells from 0.70 of the derated capacity, a little before the grade's
+# 0.72, to spread the spine, where the map, the lookup front end and the migration engine
+# meet the key broadcast and the update port's wires cross the mouth of bank 3. Global
+# routes with any setting near these left from none to twelve edges over the derated
+# capacity by one track each (runs record, Compact derivative, section Release 3.1), so the
+# zero rests on these two values.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.70
 
 # GLOBAL ROUTE
 # Estimates from the extraction rules and the constraints read again before each repair,
