@@ -959,12 +959,19 @@ grade-eco-banks-test: $(GRADE_ECO_DESIGN)
 	BANKS_MORE_RUNS='+test=err_log;+test=err_log_more' $(GRADE_ECO_BANKS_RUN) 8 9 || status=1; \
 	exit $$status
 
-# COMPACT DERIVATIVE (RELEASE 3.0)
-# Release 2.1's patched copy at a core period of 1.0 ns, laid out afresh from synthesis in a
-# shorter outline of release 1.0's width, with the pins and pin order of release 1.0 and its
-# constraints. Each compact-NAME target runs the release target NAME with the derivative's
-# settings, so that every stage and check is the same script.
+# COMPACT DERIVATIVE (RELEASE 3.1)
+# Release 2.1's function with the issue window's admission mended (eco/rtl_3_1.patch and its
+# bench test, eco/bench_3_1.patch, applied after release 2.1's patches to a copy of its own)
+# at a core period of 1.0 ns, laid out afresh from synthesis in a shorter outline of release
+# 1.0's width, with the pins and pin order of release 1.0 and its constraints. Each
+# compact-NAME target runs the release target NAME with the derivative's settings, so that
+# every stage and check is the same script.
 COMPACT_BUILD    := build/tre_compact
+COMPACT_SRC      := $(COMPACT_BUILD)/src
+COMPACT_COPY     := $(COMPACT_BUILD)/copy.json
+COMPACT_PATCHES  ?= $(GRADE_ECO_PATCHES) eco/rtl_3_1.patch eco/bench_3_1.patch
+COMPACT_INPUTS    = design.json $(sort $(wildcard rtl/* tb/* model/*.sv)) $(COMPACT_PATCHES) \
+                    scripts/eco_design.py scripts/grade_design.py
 COMPACT_DESIGN   := $(COMPACT_BUILD)/design.json
 COMPACT_FLOW     := $(COMPACT_BUILD)/flow
 COMPACT_SETTINGS  = FLOW_BUILD=$(COMPACT_FLOW) DESIGN_JSON=$(COMPACT_DESIGN) FLOW_CONFIG=flow/tre_compact.mk \
@@ -978,14 +985,31 @@ COMPACT_TARGETS  := synth floorplan sram-supply place cts grt route final gds dr
 
 .PHONY: compact-src $(addprefix compact-,$(COMPACT_TARGETS))
 compact-src: $(COMPACT_DESIGN)
-$(COMPACT_DESIGN): $(GRADE_ECO_DESIGN) scripts/grade_design.py
-	@mkdir -p $(@D)
-	python3 scripts/grade_design.py $(GRADE_ECO_COPY) --period-ns 1.0 --flow-config flow/tre_compact.mk \
+$(STAMPS)/compact_src.sum: FORCE
+	$(call digest,compact_src,$(COMPACT_INPUTS))
+
+$(COMPACT_DESIGN): $(STAMPS)/compact_src.sum
+	$(call patched_copy,$(COMPACT_SRC),$(COMPACT_PATCHES))
+	python3 scripts/eco_design.py $(COMPACT_SRC)/design.json $(COMPACT_SRC) > $(COMPACT_COPY)
+	python3 scripts/grade_design.py $(COMPACT_COPY) --period-ns 1.0 --flow-config flow/tre_compact.mk \
 	    --flow-sdc constraints/tre_flow.sdc > $@.new
 	mv $@.new $@
 
 $(addprefix compact-,$(COMPACT_TARGETS)): compact-%: $(COMPACT_DESIGN)
 	$(MAKE) --no-print-directory $(COMPACT_SETTINGS) $*
+
+# RELEASE 3.1 AT BANK COUNTS 7, 8 AND 9
+# The patched copy's bench at 1.0 ns with update_wait, three updates waiting on a table that
+# is looked up in every cycle while others are offered, and the ERR_LOG runs, at each count
+COMPACT_BANKS_RUN = BANKS_SOURCE=$(COMPACT_SRC) BANKS_OUT=$(COMPACT_BUILD)/banks BANKS_SIMULATE='$(SIM_FOUR_STATE)' \
+                    BANKS_PERIOD_NS=1.0 tests/banks/run.sh
+
+.PHONY: compact-banks-test
+compact-banks-test: $(COMPACT_DESIGN)
+	@status=0; \
+	BANKS_MORE_RUNS='+test=update_wait;+test=err_log_more' $(COMPACT_BANKS_RUN) 7 || status=1; \
+	BANKS_MORE_RUNS='+test=update_wait;+test=err_log;+test=err_log_more' $(COMPACT_BANKS_RUN) 8 9 || status=1; \
+	exit $$status
 
 # ABSTRACT AGAINST RELEASE 1.0
 # The list of accepted differences is written only when each one is a change that the
@@ -1011,12 +1035,16 @@ compact-lef-cases:
 	sh tests/cases/lef_differences/run.sh
 
 # FLOORPLAN AND SCAN TARGETS
-# The derivative's placed layout, or any other DEF of it, against its own outline, spine and
-# utilization, with every pin on release 1.0's edge and in its order there and the header
-# pins at release 1.0's x (make compact-floorplan-check-final for the final layout)
+# The derivative's placed layout, or any other DEF of it, against the outline targets of
+# the requirements (width 1.4 times the height, 52% at the floorplan) and its own spine, with
+# every pin on release 1.0's edge and in its order there and the header pins at release
+# 1.0's x (make compact-floorplan-check-final for the final layout). The shorter outline
+# misses both targets, and each miss stands as a listed miss only while the project's
+# pending list gives its measured figure.
 COMPACT_FLOORPLAN_DEF ?= $(COMPACT_FLOW)/tre_global_place.def
 COMPACT_FLOORPLAN      = --config flow/tre_compact.mk --floorplan-def $(COMPACT_FLOW)/results/2_floorplan.def \
-                         --aspect 1.567 --utilization 60.5 --spine-um 36 38 --header-pins-like $(BASE)/2_floorplan.def
+                         --aspect 1.4 --utilization 52 --pending tb/pending --pending-name compact-floorplan-check \
+                         --spine-um 36 38 --header-pins-like $(BASE)/2_floorplan.def
 
 .PHONY: compact-floorplan-check compact-floorplan-check-final
 compact-floorplan-check:
