@@ -995,7 +995,8 @@ Where requests meet
      - written in the order accepted
    * - updates of different tables
      - the order is free. An update waiting on a busy table does not hold
-       back the others until four wait at once
+       back the others until four wait at once (from release 3.1; releases
+       1.0 to 3.0 refuse every other offer while three wait)
    * - update and copy on one row
      - the copy never overwrites an update. After the flip the way holds the
        last update accepted before it, or a later one

@@ -865,7 +865,8 @@ view for all corners, so every figure that rests on it is an estimate.
      - 650 ps
    * - U2 issue
      - L1 bank use from the west end, eligibility and oldest choice, 4:1
-       entry mux, to the write bus register in the middle
+       entry mux, to the write bus register in the middle, and from
+       release 3.1 on to U1's move and the entries' clock gates
      - 320 um
      - 650 ps
    * - copy bus
@@ -2137,18 +2138,21 @@ The project's own checks (scan shift through every chain, the four-state
 check, the withdrawn macro and the hand-off views read against release
 2.0's abstract) run on the layout as for the other releases.
 
-Compact derivative (release 3.0)
-================================
+Compact derivative (releases 3.0 and 3.1)
+=========================================
 
 Release 3.0 is release 2.1's block, with ``CONFIG`` reading revision 1, at
-the core clock of releases 1.0 and 1.1 in a shorter outline. The switch
+the core clock of releases 1.0 and 1.1 in a shorter outline. Release 3.1 is
+the same derivative with the issue window's admission of section Update
+path (``eco/rtl_3_1.patch``, after release 2.1's patches), laid out again
+from synthesis with the settings below. The switch
 carries 256 copies, so the block's area counts 256 times. The width stays
 release 1.0's (209.034 um), so that the header bus pins keep their x and
 the stages still abut south to north, and the die may be at most 133.38 um
 tall, at most 27,881 um^2. Every timing, port, layer and IR-drop limit is
 release 1.0's, and the lookup latency stays at 7 cycles. It is a new
-layout of the patched copy (release 1.1's patches, then release 2.1's) from
-synthesis at 1.0 ns, in a flow folder of its own (``make compact-gds``),
+layout of the patched copy (release 1.1's patches, then release 2.1's and
+release 3.1's) from synthesis at 1.0 ns, in a flow folder of its own (``make compact-gds``),
 with the floorplan, grid, pin, spare and repair scripts of the earlier
 releases and its own settings (``flow/tre_compact.mk``). Releases 1.0 to
 2.1 stay as they are and rebuild to their released DEFs.
@@ -2207,7 +2211,10 @@ north strip          946         252         27%
 Outline
 -------
 
-We take the goal's outline and no less:
+We take the goal's outline and no less. It misses the requirements'
+outline target, width 1.4 times the height at 52% starting utilization,
+which at this width only release 1.0's outline meets. The miss is listed
+with its figures in the pending list and checked in CI.
 
 - Die (0, 0) to (209.034, 133.380) um, 27,881.0 um^2. The core keeps
   release 1.0's margins, (1.512, 1.080) to (207.522, 132.300) um: 486 rows
@@ -2253,10 +2260,13 @@ unit that crowds the spine has its other end in a channel or a strip:
 
 The spine's edge strips, 6 um under each macro row, were held at 35% in
 release 1.0 to keep the mouth logic from packing along them. In a spine of
-36.84 um they are a third of the rows, so they may fill to 45%. Placement
-aims its swelling at 0.72 of the derated capacity, as in the grade, to
-spread the spine's west half, where the map read, the lookup front end
-and the migration engine meet the key broadcast.
+36.84 um they are a third of the rows, so they may fill to 40%. Placement
+aims its swelling at 0.70 of the derated capacity, a little before the
+grade's 0.72, to spread the spine, where the map read, the lookup front end
+and the migration engine meet the key broadcast and the update port's
+wires cross the mouth of bank 3. Release 3.0 was laid out with 45% and
+0.72, which leave release 3.1's netlist seven edges one track over the
+derated capacity.
 
 Pins
 ----
