@@ -247,16 +247,18 @@ Of the 423 spare gates, release 2.1 uses 44 in 11 clusters; 379 gates and
 all 48 spare flops remain for later changes. Five high tie cells whose
 last gate was used drive nothing and have no net in the parasitics.
 
-Compact derivative (release 3.0)
+Compact derivative (release 3.1)
 ================================
 
-Release 3.0 is release 2.1's block at 1.0 GHz in a shorter outline, for a
-pipe whose stages are 133.38 um tall. Its figures below come from its
-release run (runs record, Compact derivative (release 3.0), section Release
-run), which gave the working build's layout again.
+Release 3.1 is release 2.1's block at 1.0 GHz in a shorter outline, for a
+pipe whose stages are 133.38 um tall, with the update port's issue window
+mended. Release 3.0, the same outline without the mend, is replaced by it.
+The figures below come from the sign-off of its layout (runs record,
+Compact derivative, release 3.1).
 
 - Outline: 209.034 by 133.380 um (27,881 um^2), 15.930 um shorter than
-  releases 1.0 to 2.1 and as wide. The abstract is written with the other
+  releases 1.0 to 2.1 and as wide. It misses the requirements' shape of
+  width 1.4 times the height. The abstract is written with the other
   views (``make compact-views``).
 - Header bus: every ``header_in`` and ``header_out`` pin at release 1.0's
   x on M5, so stages still abut south to north. The ``header_out`` pins
@@ -265,11 +267,15 @@ run), which gave the working build's layout again.
   edge, spread over the spine. West pins lie at y 54.06 to 79.69 um, 0.096
   um apart; east pins at y 53.05 to 80.70 um, 0.144 um apart. A pin moves
   by up to 14.0 um (west) and 16.8 um (east) against release 1.0.
-- What stays the same for the pipe: release 2.1's function, ``CONFIG``
+- Update port: with three updates waiting on a table that is looked up in
+  every cycle, the port takes an update of another table in every cycle,
+  and it stops once four wait (interface note, section Where requests
+  meet). Releases 1.0 to 3.0 take such an update only every other cycle.
+- What stays the same for the pipe: release 2.1's registers, ``CONFIG``
   reading 0x0018, the 7-cycle lookup latency, the port budgets and clocks
   of section What the pipe must provide, the ring, and the resets.
-- Power 120.2 mW on the workload at TT (release 1.0: 119.4 mW). The drop
-  is 0.42% on VDD and 0.44% on VSS with every M9 strap held at the rail,
+- Power 120.0 mW on the workload at TT (release 1.0: 119.4 mW). The drop
+  is 0.49% on VDD and 0.42% on VSS with every M9 strap held at the rail,
   within the block's 0.5% share. Both are estimates, since each SRAM is
   taken as 4 mW.
 - Supply: 41 VDD and 40 VSS M9 straps over the shorter height.

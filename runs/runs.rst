@@ -260,6 +260,24 @@ fast corner`_.
      - 438 edges
      - 
      - 6,016
+   * - release 3.1, release 3.0's settings (`Compact derivative, release 3.1`_)
+     - global route
+     - 39,419
+     - +16.0
+     - 0
+     - 
+     - 7 edges
+     - 
+     - 5,917
+   * - release 3.1, swelling 0.70 and strips 40%, working build (`Compact derivative, release 3.1`_)
+     - GDS, sign-off
+     - 39,531
+     - +48.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 5,917
 
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst
@@ -280,3 +298,4 @@ fast corner`_.
 .. include:: bench_timing.rst
 .. include:: tre_1100_eco.rst
 .. include:: tre_compact.rst
+.. include:: tre_compact_3_1.rst
