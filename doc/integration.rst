@@ -253,8 +253,8 @@ Compact derivative (release 3.1)
 Release 3.1 is release 2.1's block at 1.0 GHz in a shorter outline, for a
 pipe whose stages are 133.38 um tall, with the update port's issue window
 mended. Release 3.0, the same outline without the mend, is replaced by it.
-The figures below come from the sign-off of its layout (runs record,
-Compact derivative, release 3.1).
+The figures below come from its release run (runs record, Compact
+derivative, release 3.1, section Release run).
 
 - Outline: 209.034 by 133.380 um (27,881 um^2), 15.930 um shorter than
   releases 1.0 to 2.1 and as wide. It misses the requirements' shape of

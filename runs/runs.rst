@@ -278,6 +278,15 @@ fast corner`_.
      - 0
      - 0
      - 5,917
+   * - release 3.1 on 5e2dcdc (`Compact derivative, release 3.1`_, section Release run)
+     - GDS, sign-off
+     - 39,531
+     - +48.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 5,917
 
 .. include:: first_synthesis.rst
 .. include:: full_adders.rst

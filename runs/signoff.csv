@@ -58,19 +58,20 @@ tre_compact,bench_lookup_latency_cycles,7
 tre_compact,bench_lookup_latency_spread_cycles,0
 tre_compact,bench_lookups_per_kcycle,2000
 tre_compact,bench_migration_idle_cycles,256
-tre_compact,cell_area_um2,6013.14
+tre_compact,cell_area_um2,5916.88
 tre_compact,core_area_um2,27032.6
 tre_compact,die_area_um2,27881
+tre_compact,die_aspect,1.56721
 tre_compact,excepted_endpoints,2776
 tre_compact,exceptions,8
-tre_compact,hold_slack_ns,0.004148
+tre_compact,hold_slack_ns,0.007359
 tre_compact,max_delays_ns,1
 tre_compact,period_ns,1
-tre_compact,power_mw,120.162
-tre_compact,setup_slack_ns,0.049117
-tre_compact,synth_cells,29259
+tre_compact,power_mw,119.986
+tre_compact,setup_slack_ns,0.048161
+tre_compact,synth_cells,29213
 tre_compact,timed_endpoints,33798
-tre_compact,wire_length_um,570187
+tre_compact,wire_length_um,574492
 tre_eco,bench_cycles,7131
 tre_eco,bench_lookup_latency_cycles,7
 tre_eco,bench_lookup_latency_spread_cycles,0

@@ -105,3 +105,50 @@ classified) and the floorplan check of the final layout, which ends
 LISTED MISS: its outline (width 1.567 times the height) and utilization
 (60.5% at the floorplan) against the requirements' 1.4 and 52%, both
 listed in the pending list with these figures.
+
+Release run
+-----------
+
+Release 3.1 is commit 5e2dcdc. A clean checkout of it beside the project's
+own, with an empty build folder, ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--record``. It took 2 h 08 min and exited 0. It rebuilt
+releases 1.0, 1.1, 2.0 and 2.1 to their released DEFs byte for byte
+(digests f54e6650, 1dae1d0d, 5640d1b5 and e31a3f8f), and the derivative
+from synthesis to DEF digest dedd3d8f, the working build's DEF::
+
+    SIGNOFF PASS tre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tre_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tre_1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tre_1100_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  bench        16 of 16 items passed, 1361 s
+    PASS  coverage     3 of 3 items passed, 1402 s
+    PASS  mutants      2 of 2 items passed, 1503 s
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail die_aspect/max: 1.5672 (at most 1.414) [open: width 1.567 times the height ...]
+    SIGNOFF OPEN tre_compact (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The run wrote the derivative's row to ``runs/signoff.csv``, with the new
+figure ``die_aspect``; the rows of the four earlier releases came out
+unchanged. The derivative's figures are those of section Sign-off in the
+working build. The project's own checks on all five layouts passed in the
+same run: scan shift through every chain, the four-state check, the
+withdrawn macro, the views read (29, 29, 41, 41 and 42 checks), release
+2.1's change cases, and on the derivative the abstract's bad-input cases,
+the floorplan check on the final layout (LISTED MISS, as listed) and the
+hold buffers by interface (2,314, all classified). The sign-off command's
+release bars were not run on the derivative, since an open item fails
+them.
+
+Not done
+--------
+
+- No fresh design review of the admission change; its test is
+  ``update_wait`` and the random runs.
+- ``update_wait`` and the four-entry stop rest in part on the model: the
+  window counts and drain waits come from it, while the refusal counts and
+  the hit and miss checks read the pins. The bound of three updates taken
+  behind the fourth comes from the plan's U1 and two-entry skid register.
+- Release 2.1's bench cases ``update_load`` and ``workload`` still map
+  banks 7 and up and are not run at seven banks.
+- No spare-cell change, no fence for the port registers and no region for
+  the map that leaves room for other cells were tried on this layout.
